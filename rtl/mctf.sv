@@ -1,6 +1,6 @@
 // Motion-compensated temporal prefilter
 module mctf #(
-  parameter int FILTER_LANES = 2
+  parameter int FILTER_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
