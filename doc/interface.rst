@@ -100,6 +100,9 @@ Each block gives 24 beats in the format of the center unit: 16 luma rows, then 4
 1 on beat 23 only. TUSER[0] on beat 0 repeats the row-start flag of the input block and is 0 on the other beats.
 Blocks come out in input order. TDATA, TUSER and TLAST hold while TVALID is high and TREADY low.
 
+The search sets the rate. Within a row, while s_axis is offered a beat every cycle and both outputs are always
+ready, each block starts on m_axis at most 820 cycles after the one before it. The workload run measures about 809.
+
 Motion output
 -------------
 
@@ -153,7 +156,8 @@ An access completes with PSLVERR = 1 and has no other effect in these cases:
 - a write to STATUS,
 - an access to an address that is not in the table; a read returns 0.
 
-Every other access completes with PSLVERR = 0. A COMMIT write of 0 has no effect.
+Every other access completes with PSLVERR = 0. A COMMIT write of 0 has no effect. PSLVERR is 0 in every cycle except the access
+phase of a refused access.
 
 Commit
 ~~~~~~
@@ -207,6 +211,9 @@ stays in effect. A pending request that it had not copied is dropped by the APB 
 An APB reset alone clears the commit request and the status synchronizers but not the shadow registers. The core
 runs on. A commit in flight is therefore taken completely or not at all, and an acknowledge in flight falls when the
 core sees the request low. STATUS shows the commit pending until that has happened.
+
+After presetn is released, apb_pready rises with the third rising edge of pclk, so an access that waited through
+the reset completes on the fourth.
 
 The first transfer after either reset ends is handled normally: an s_axis beat offered in the first cycle after a
 core reset is taken as a beat of the resynchronizing port, and an APB access in the first cycle after an APB reset

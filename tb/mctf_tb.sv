@@ -18,6 +18,13 @@ module mctf_tb;
   // Don't-care value for expected flags
   localparam int ANY = -1;
 
+  // Longest spacing of m_axis block starts within a row, with no gaps at s_axis and both outputs
+  // always ready
+  localparam int BLOCK_INTERVAL = 820;
+
+  // Trials of the input error sweep around the end of a filter
+  localparam int ERROR_SWEEP = 10;
+
   // Run settings
   string test_name = "workload";
   int seed = 1;
@@ -193,6 +200,8 @@ module mctf_tb;
     int unsigned motion_match;
     bit pixel_done;
     bit motion_done;
+    int input_start_cycle = -1;
+    int output_start_cycle = -1;
 
     function new(int id, picture_set pictures, int bx, int by, bit row_start);
       this.id = id;
@@ -424,14 +433,18 @@ module mctf_tb;
 
   always @(posedge clk) begin
     bit presenting;
+    beat_t beat;
     presenting = s_axis_tvalid;
     if (s_axis_tvalid && s_axis_tready) begin
       if (first_input_cycle < 0)
         first_input_cycle = cycle;
       last_progress_cycle = cycle;
+      beat = dma_queue.pop_front();
+      if (all_jobs[beat.job].input_start_cycle < 0)
+        all_jobs[beat.job].input_start_cycle = cycle;
 
       // Center beats that are stored take two staging writes each
-      if (track_input(dma_queue.pop_front()) && s_axis_tdest == 4'd0) begin
+      if (track_input(beat) && s_axis_tdest == 4'd0) begin
         if (last_center_cycle == cycle - 1)
           fail("stored center beats accepted in consecutive cycles");
         last_center_cycle = cycle;
@@ -559,8 +572,10 @@ module mctf_tb;
   function automatic void check_pixel_beat();
     block_job job = expected[pixel_block];
     int unsigned remaining;
-    if (pixel_beat == 0)
+    if (pixel_beat == 0) begin
       pixel_mask = candidate_versions(job);
+      job.output_start_cycle = cycle;
+    end
     remaining = pixel_mask;
     for (int v = 0; v < versions.size(); v++)
       if (pixel_mask[v]) begin
@@ -730,9 +745,17 @@ module mctf_tb;
 
   bit apb_checks_enabled = 1'b0;
 
+  // PREADY rises with the third pclk edge after presetn is released, so the master sees it from the
+  // fourth on. PSLVERR is low outside the access phase of a refused access.
   always @(posedge pclk) begin
-    if (apb_checks_enabled && apb_edges_since_release <= 2 && apb_pready)
-      fail("apb_pready high while the APB logic is in reset");
+    if (apb_checks_enabled) begin
+      if (apb_edges_since_release < 4 && apb_pready)
+        fail($sformatf("apb_pready high at pclk edge %0d after the APB reset", apb_edges_since_release));
+      if (apb_edges_since_release >= 4 && !apb_pready)
+        fail($sformatf("apb_pready low at pclk edge %0d after the APB reset", apb_edges_since_release));
+      if (apb_pslverr && !(apb_psel && apb_penable))
+        fail($sformatf("apb_pslverr high outside an access phase (psel %0d, penable %0d)", apb_psel, apb_penable));
+    end
   end
 
   // One process runs every transfer, so its code exists once, and the tasks only queue requests.
@@ -1052,6 +1075,15 @@ module mctf_tb;
     void'(queue_row(pictures, 0, 0, 120));
     void'(queue_row(pictures, 1, 0, 2));
     wait_outputs(190000);
+
+    // Steady rate within each row
+    for (int i = 1; i < blocks; i++) begin
+      int interval = all_jobs[i].output_start_cycle - all_jobs[i - 1].output_start_cycle;
+      if (!all_jobs[i].row_start && interval > BLOCK_INTERVAL)
+        fail($sformatf("block %0d started on m_axis %0d cycles after block %0d, more than %0d", i, interval, i - 1,
+                       BLOCK_INTERVAL));
+    end
+
     cycles = last_output_cycle - first_input_cycle + 1;
     $display("workload: %0d blocks in %0d cycles from the first input beat to the last output beat", blocks, cycles);
     $display("FIGURE cycles_per_block %0d", (cycles + blocks - 1) / blocks);
@@ -1315,6 +1347,8 @@ module mctf_tb;
   // 3 early TLAST in an ordinary block, 4 wrong TDEST
   task automatic run_input_errors();
     picture_set pictures = moving_pictures(7, 4, 10);
+    int delay = 0;
+    cycle_limit = 120000;
     program_config(settings::falling(16, 24, 40, 40));
     check_status(0, 0, 0);
     for (int variant = 0; variant < 5; variant++) begin
@@ -1371,6 +1405,36 @@ module mctf_tb;
       if (variant < 4)
         quiet_core_reset();
     end
+
+    // Error as the filter of the first of two blocks ends
+    // The second block is still in its search then, so its strips must stay held while the next row start
+    // fills the free window slots. Each trial starts from an empty pipeline. The first measures the delay
+    // from the first input beat to the first m_axis beat, and the later ones move the error one cycle
+    // earlier each time, across the end of that filter.
+    for (int trial = 0; trial <= ERROR_SWEEP; trial++) begin
+      beat_t beats [$];
+      block_job stray;
+      int first = queue_row(pictures, trial % 4, 0, 2);
+      wait_dma_empty();
+      if (trial == 0) begin
+        while (all_jobs[first].output_start_cycle < 0)
+          @(posedge clk);
+        delay = all_jobs[first].output_start_cycle - all_jobs[first].input_start_cycle;
+      end else begin
+        dma_start_cycle = all_jobs[first].input_start_cycle + delay - 1 - trial;
+        if (dma_start_cycle <= cycle)
+          fail($sformatf("error sweep trial %0d: the second block completed too late", trial));
+      end
+      stray = new_job(pictures, 2, trial % 4, 1'b0);
+      build_block(stray, beats);
+      beats[0].dest = 4'd13;
+      dma_queue.push_back(beats[0]);
+      void'(queue_row(pictures, (trial + 1) % 4, 3, 1));
+      wait_outputs(20000);
+      dma_start_cycle = 0;
+    end
+    wait_cycles(50);
+    check_status(0, 1, 0);
   endtask
 
   // Random traffic with input errors, core resets and commits between rows
