@@ -1,4 +1,5 @@
 // Input stream port. Each accepted beat waits in a one-beat holding register,
+// behind a one-beat skid register that lets TREADY come straight from a flop,
 // where it is checked against the expected unit and beat and then written to the
 // staging slot (two 64-bit words) or to its window slot (one 128-bit word). A bad
 // beat sets input_error, discards the block being filled and closes the row; the
@@ -116,24 +117,67 @@ module mctf_axis_in (
   assign beat_done = write_done && (!is_center || half);
   assign hold_done = hold_valid && (skip || beat_error || beat_done);
 
-  assign s_axis_tready = rst_n && (!hold_valid || hold_done);
+  // Skid register
+  // TREADY depends on the memory grants through the hold logic, which is too deep for the port budget.
+  // A beat that arrives while the holding register is busy waits in the skid register, and TREADY is
+  // registered as "skid register empty next cycle", so the port still takes a beat every cycle. After a
+  // center beat TREADY drops for one cycle, since each center beat needs two staging writes.
+  logic         ready_q;
+  logic         accept;
+  logic         hold_load;
+  logic         skid_valid;
+  logic         skid_valid_next;
+  logic [127:0] skid_data;
+  logic [3:0]   skid_dest;
+  logic         skid_user;
+  logic         skid_last;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (s_axis_tvalid && s_axis_tready) begin
-      hold_valid <= 1'b1;
-    end else if (hold_done) begin
-      hold_valid <= 1'b0;
+  assign s_axis_tready = rst_n && ready_q;
+  assign accept = s_axis_tvalid && s_axis_tready;
+  assign hold_load = !hold_valid || hold_done;
+
+  always_comb begin
+    if (skid_valid) begin
+      skid_valid_next = !hold_load;
+    end else begin
+      skid_valid_next = accept && !hold_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b1;
+    end else begin
+      if (hold_load) begin
+        hold_valid <= skid_valid || accept;
+      end
+      skid_valid <= skid_valid_next;
+      ready_q <= !skid_valid_next && !(accept && s_axis_tdest == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load && skid_valid) begin
+      hold_data <= skid_data;
+      hold_dest <= skid_dest;
+      hold_user <= skid_user;
+      hold_last <= skid_last;
+    end else if (hold_load) begin
       hold_data <= s_axis_tdata;
       hold_dest <= s_axis_tdest;
       hold_user <= s_axis_tuser[0];
       hold_last <= s_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !hold_load) begin
+      skid_data <= s_axis_tdata;
+      skid_dest <= s_axis_tdest;
+      skid_user <= s_axis_tuser[0];
+      skid_last <= s_axis_tlast;
     end
   end
 

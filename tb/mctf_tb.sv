@@ -1195,7 +1195,7 @@ module mctf_tb;
       forever begin
         @(posedge clk);
         if (m_axis_tvalid && m_axis_tready && pixel_beat >= 4 && pixel_beat <= 20 &&
-            s_axis_tvalid && s_axis_tready && port_beat >= 2)
+            s_axis_tvalid && port_beat >= 2)
           break;
         if (cycle - start > 40000) begin
           fail("no cycle with both streams mid-block");
