@@ -46,3 +46,29 @@ reason = "in test mode the reset synchronizers are bypassed so that the tester d
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Scan ports in func mode carry only a bound, 30% of their clock period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Clocks, resets and test controls in func mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Every port in shift mode, 30% of the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,40 @@
+# Continuous integration: model test, function sign-off, flow through global placement and its checks
+
+SIGNOFF = signoff run signoff/mctf.toml
+CI_OUT = build/signoff
+
+.PHONY: model-test ci ci-function ci-early ci-floorplan
+
+model-test:
+	verilator --binary -j $(THREADS) -Wno-fatal --top-module mctf_model_test -Mdir build/model_test \
+	  model/mctf_model_pkg.sv tests/model/mctf_model_test.sv > build/model_test.log 2>&1 || { tail -20 build/model_test.log; exit 1; }
+	build/model_test/Vmctf_model_test
+
+# Lock, design, bench, coverage and mutants
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/ci_function
+
+# Constraints and taps on the globally placed database
+ci-early: $(BUILD)/4_global_place.odb
+	$(SIGNOFF) --early $(BUILD)/4_global_place.odb -j 4 --out $(CI_OUT)/ci_early
+
+ci-floorplan: $(BUILD)/4_global_place.odb $(BUILD)/3_pdn.odb
+	PLACED_DB=$(BUILD)/4_global_place.odb FLOORPLAN_DB=$(BUILD)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl
+	PLACED_DB=$(BUILD)/4_global_place.odb bash tests/cases/floorplan/run.sh $(BUILD)
+
+# The function checks run beside the flow; each step's verdict is counted at the end
+ci:
+	@mkdir -p build
+	@rm -f build/ci_results.txt
+	@{ $(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 && echo "pass ci-function" || echo "fail ci-function"; } >> build/ci_results.txt & \
+	{ $(MAKE) --no-print-directory model-test && echo "pass model-test" || echo "fail model-test"; } >> build/ci_results.txt; \
+	{ $(MAKE) --no-print-directory THREADS=8 ci-flow && echo "pass ci-flow" || echo "fail ci-flow"; } >> build/ci_results.txt; \
+	{ $(MAKE) --no-print-directory ci-floorplan && echo "pass ci-floorplan" || echo "fail ci-floorplan"; } >> build/ci_results.txt; \
+	{ $(MAKE) --no-print-directory ci-early && echo "pass ci-early" || echo "fail ci-early"; } >> build/ci_results.txt; \
+	wait; \
+	cat build/ci_function.log; \
+	cat build/ci_results.txt; \
+	passed=$$(grep -c '^pass' build/ci_results.txt); \
+	failed=$$(grep -c '^fail' build/ci_results.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0

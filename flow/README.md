@@ -1,0 +1,112 @@
+# Physical flow
+
+mctf is laid out as one flat ASAP7 block with eight SRAMs, timed at the SS corner. The flow is a set of plain
+Yosys and OpenROAD scripts, one per stage, and each stage leaves a checkpoint in the build folder. `make` runs
+it through detailed placement. The build folder is `build/mctf` unless `BUILD` says otherwise, and every tool
+uses `THREADS` threads (4 by default).
+
+| Target | Script | Checkpoint |
+|---|---|---|
+| `synth` | `flow/synth.tcl` | `1_synth.v`, with the cell count by unit in `1_synth_units.rpt` |
+| `floorplan` | `flow/floorplan.tcl` | `2_floorplan.odb` |
+| `scan` | `flow/scan_replace.tcl` | `2_scan.odb` |
+| `pdn` | `flow/pdn.tcl` | `3_pdn.odb` |
+| `global_place` | `flow/global_place.tcl` | `4_global_place.odb` |
+| `place` | `flow/detail_place.tcl` | `5_place.odb`, reports and `runs/mctf_place.png` |
+| `check-floorplan` | `scripts/check_floorplan.tcl` | none |
+| `test-floorplan` | `tests/cases/floorplan/run.sh` | none |
+| `ci-flow` | through `global_place` | `4_global_place.odb` |
+
+A stage is run again only when the content of one of its inputs changes. Each stage has a stamp in
+`stamps/` that lists the sha256 of its scripts, settings, constraints and the checkpoint before it, and the
+stamp is rewritten only when that list changes. A file that was touched but not edited leaves the
+checkpoints as they are.
+
+## Synthesis
+
+Yosys reads the RTL through `read_slang` from `rtl/files.f` and flattens everything except `mctf_regfile`,
+which stays a module so that its cells keep the `u_regfile/` prefix in the layout. Flops are mapped from the
+SS LVT library with DFFHQx4 and DFFLQx4 barred, because they have no scan twin, so every flop comes out as a
+DFFHQN or DFFLQN. Logic is mapped by ABC against LVT and then SLVT at the 941 ps clock, without the kit's
+adder map.
+
+`flow/cell_count.py` prints the cell count of each top-level instance. Flops and SRAMs are counted by their
+own names. ABC's logic cells have no names of their own, so they are counted from a copy of the netlist in
+which Yosys names each cell after a nearby signal. The count per unit is therefore close but not exact, and
+it is the figure that sets `FILTER_LANES`.
+
+## Floorplan
+
+The outline is frozen in `flow/settings.tcl`. It was derived once with `make size-core` from the first
+synthesis of the RTL, which found these areas.
+
+| Item | Area (um2) |
+|---|---|
+| Standard cells, flops counted as scan flops | 13,387 |
+| Taps, about 7,700 | 226 |
+| SRAMs, six 256x128 and two 256x64 | 9,831 |
+| Core at 54% | 43,356 |
+
+At 1.2:1 this gives a core of 228.096 x 190.080 um, with 2.16 um to the die edge on every side. Note that
+the check below will fail once the netlist grows or shrinks by more than about 2%, and the outline then has
+to be derived again.
+
+The luma windows form the north row and the other SRAMs the south row. The two rows never share a column,
+because two 84 um SRAMs do not fit above each other with room for logic. West of the keep-out we place
+u_stage on the west edge, then the L0 and L1 pair. East of it come the cb and cr pair, the L2 and L3 pair
+and u_outbuf on the east edge. Each pair stands back to back with its pins facing out (R0 for the west
+member, MY for the east one), and the space left on each side of the keep-out is shared equally between
+the channels. The rows are cut back 1.08 um from the SRAM sides and 0.54 um from their ends, so every
+channel keeps rows with taps.
+
+The keep-out is 20 x 20 um, centred 40% across and 55% up the core. It is a hard placement blockage with
+routing obstructions on M1 to M7, and the rows are cut where they cross it, so no tap or rail ends up inside.
+The register file region lies south of the keep-out, is inclusive, and is sized for the u_regfile cells at
+50% density. At present it takes 13% of the core, against a limit of 20%. It stops 5.4 um short of the
+u_cb_win pins. OpenROAD's detailed placer treats every region as a fence, so before legalization the flow adds
+to the region's group every cell that global placement or repair left inside it, and every cell under
+u_regfile. Without the clearance, the buffers that repair puts on the u_cb_win pins would have no rows
+outside the fence within reach. A later stage that adds cells (the clock tree, hold repair) has to do the
+same before its own detailed placement.
+
+| Pins | Edge | Layer |
+|---|---|---|
+| `s_axis_*` | west, above u_stage | M4 |
+| `m_axis_*`, `mv_*` | east, above u_outbuf | M4 |
+| `apb_*`, clocks, resets, `scan_*`, `test_mode` | south, between u_stage and u_cb_win | M5 |
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 are left free.
+
+## Power grid and scan
+
+M1 and M2 rails follow the rows, and the M5 and M6 straps have a 5.4 um pitch. M7 straps at a 10.8 um pitch
+are the block's VDD and VSS pins. The M6 to M7 vias use a cut pitch of 0.08 um, because the default array
+breaks the V6 spacing rule. The SRAM supply bars on M4 are joined by the M5 straps that cross them.
+
+Before the grid is built, `flow/scan_replace.tcl` swaps every DFFHQNx1-3 for the SDFHx1-3 of the same
+flavour (DFFLQN for SDFL), keeping D, CLK and QN. The first stage (`meta`) of each mctf_sync is left alone.
+SE goes to `scan_en`, and SI loops back to the flop's own QN until global placement. The chains are then
+stitched by placement order. Chains 0 to 7 take the clk flops in eight vertical strips and chain 8 takes the
+pclk flops. Each strip is walked in 5 um bands that alternate direction. SDFH has only a QN output, so the
+data inverts at every stage of a chain.
+
+## Placement
+
+Global placement is timing-driven at a target density of 0.60. Routability mode is left off, because a
+global route of the placement without it had no overflow (21% of the tracks used, 37% on M3) and the mode
+cost six minutes. After global placement the ports get buffers, then slew, capacitance and fanout are
+repaired, and then setup at SS with ideal clocks. The scan enable is freed from its case analysis for
+these steps, so that its 13,700 loads get a buffer tree. test_mode stays held, because it opens the reset
+bypass, and a free test_mode would show paths from the reset pins that functional mode never has.
+
+## Checks
+
+Before global placement the flow stops if reading `constraints/func.sdc` gives any STA warning (a name that
+matches nothing, for example), if `check_setup` reports anything, if an SRAM is not fixed, not inside the
+core, off the grid, not R0 or MY, or overlaps another SRAM or the keep-out, or if a supply pin is off its
+net or `check_power_grid` finds an unconnected shape. CI runs `make ci-flow` for this.
+
+`make check-floorplan` reads the placed database and the settings. It checks the utilization at floorplan
+(54% within 1 point), the aspect ratio, the keep-out's size, position and blocked layers, the pin edges and
+layers, the SRAM orientations, the register file region and its members, and the routing layers.
+`make test-floorplan` turns one luma window to R90 in a copy of the database and expects the check to name it.
