@@ -1,4 +1,4 @@
-# Physical flow of mctf, synthesis through detailed placement
+# Physical flow of mctf, synthesis through clock tree synthesis
 
 THREADS ?= 4
 BUILD ?= build/mctf
@@ -15,7 +15,7 @@ SETTINGS = flow/settings.tcl flow/load.tcl
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place check-floorplan test-floorplan ci-flow size-core clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place place cts check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -24,6 +24,7 @@ pdn: $(BUILD)/3_pdn.odb
 global_place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
+cts: $(BUILD)/6_cts.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sha256 of the inputs and is rewritten only when that list changes, so a
@@ -53,6 +54,9 @@ $(STAMPS)/global_place.sha: $(BUILD)/3_pdn.odb FORCE
 $(STAMPS)/place.sha: $(BUILD)/4_global_place.odb FORCE
 	$(call content_stamp,$(BUILD)/4_global_place.odb flow/detail_place.tcl constraints/func.sdc $(SETTINGS))
 
+$(STAMPS)/cts.sha: $(BUILD)/5_place.odb FORCE
+	$(call content_stamp,$(BUILD)/5_place.odb flow/cts.tcl constraints/func.sdc $(SETTINGS))
+
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -74,6 +78,10 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD) -log $(BUILD)/5_place.log flow/detail_place.tcl > /dev/null || { tail -20 $(BUILD)/5_place.log; exit 1; }
 	@grep -E '^(tns|wns)|^Design area' $(BUILD)/5_place.log
 
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
+	$(OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/6_cts.log; exit 1; }
+	@grep -E '^(tns|wns|cts:)|^Design area' $(BUILD)/6_cts.log
+
 # Checks
 CHECK_FLOORPLAN = PLACED_DB=$(BUILD)/5_place.odb FLOORPLAN_DB=$(BUILD)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -82,6 +90,10 @@ check-floorplan: $(BUILD)/5_place.odb $(BUILD)/3_pdn.odb
 
 test-floorplan: $(BUILD)/5_place.odb $(BUILD)/3_pdn.odb
 	bash tests/cases/floorplan/run.sh $(BUILD)
+
+check-vt-share: $(BUILD)/5_place.odb
+	PLACED_DB=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_vt_share.tcl
+	bash tests/cases/vt_share/run.sh $(BUILD)
 
 # CI runs through global placement, whose checks stop at the first broken constraint, macro or supply
 ci-flow:

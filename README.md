@@ -28,7 +28,7 @@ is not signed off: routing, the clock tree and the whole sign-off run are still 
 | register-file region | at most 20% of the core | 13.2% of the core, every u_regfile cell inside | check_floorplan |
 | pin edges | input west, outputs east, APB south | as specified | check_floorplan |
 | signal layers | M1 to M7 (M8, M9 for the SoC) | M2 to M7 | check_floorplan |
-| SLVT share | at most 28% of cells | 16.3% of 99,531 placed cells (count made by hand in OpenROAD; no project script yet) | place-2 |
+| SLVT share | at most 28% of cells | 16.3% of 99,531 placed cells (`scripts/check_vt_share.tcl`) | place-2 |
 | port budgets | 425 ps DMA stream, 470 ps outputs, 2.5 ns APB | in the SDC; timed at placement | place-2 |
 | uncertainty | 28 ps setup, 8 ps hold | in the SDC | signoff early |
 | static IR drop | 3% per rail | not yet measured | none |
@@ -46,7 +46,7 @@ placement with scan replacement and chain stitching.
 Open:
 - the clock tree, routing, the final database, GDS and the hand-off views;
 - the whole sign-off run in both modes, gate-level simulation, the scan shift simulation and the four-state
-  reset simulation, and the project checks of IR drop, SRAM power and the SLVT share;
+  reset simulation, and the project checks of IR drop and SRAM power;
 - the cell count, which is twice the planned 50,000 (`runs/synth-sizing.rst`);
 - the RTL is not frozen yet.
 
@@ -62,12 +62,13 @@ Verilator 5, and the layout picture uses KLayout's Python module. The ASAP7 plat
 ## Use
 
 The test command is `bash .ci/run`. It runs `make ci`, which runs the model test, the sign-off command on lock,
-design, bench, coverage and mutants, the flow through global placement with its checks, the floorplan check and its
-failing case, and the sign-off command's early check on the placed database.
+design, bench, coverage and mutants, the flow through global placement with its checks, the floorplan and SLVT
+checks with their failing cases, and the sign-off command's early check on the placed database.
 
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, floorplan check |
+| `make check-vt-share` | SLVT share of the placed cells and its failing case |
 | `make sim ARGS=+test=workload` | one testbench run in Verilator |
 | `make model-test` | the reference model's own test |
 | `make ci` | everything that CI runs |
