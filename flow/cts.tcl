@@ -1,0 +1,218 @@
+# Clock trees, then setup repair at SS and hold repair at SS and FF
+source flow/settings.tcl
+
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# The kit's Liberty has timing groups on output pins, which OpenSTA reports and skips
+suppress_message STA 1212
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# Two corners, SS for setup and FF for hold. The SRAMs have a typical view only, which serves both.
+set fast_libs {}
+foreach vt $vt_flavors {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend fast_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]]
+  }
+}
+define_corners ss ff
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner ff $lib
+}
+
+read_db $build/5_place.odb
+set block [ord::get_db_block]
+read_sdc $sdc_file
+# The scan enable stays free, as in placement, so that the shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+# The platform's clock wire estimate is 51 ohm/um, while the clock layers are M4 to M7 and M5 has 19
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# The detailed placer treats every region as a fence. Before each legalization, the new cells
+# that lie inside the register file region join its group, or they find no site (DPL-0036).
+proc legalize {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion regfile]
+  set group [lindex [$region getGroups] 0]
+  set region_box [lindex [$region getBoundaries] 0]
+  set core [$block getCoreArea]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+    if {[string match u_regfile/* [$inst getName]] ||
+        ($x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax])} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "cts: $joined cells joined the register file group"
+  detailed_placement
+}
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from
+# the flops. They are taken off clk here and each joins the nearest register leaf afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin
+  $pin disconnect
+}
+
+# Clock trees
+# SLVT cells are barred while the tree is built, because the builder takes its balancing
+# dummy loads from any inverter, and the clock nets stay LVT throughout.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+unset_dont_use $slvt_cells
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# Leaf nets of the ungated clk tree, found by walking the tree's buffers from the port
+set leaves {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set is_leaf 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    } elseif {[regexp {^(S?DFF|SDF|ASYNC_DFF)} $master]} {
+      set is_leaf 1
+    }
+  }
+  if {!$is_leaf} continue
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend leaves [list $net [[$term getInst] getBBox]]
+    }
+  }
+}
+puts "cts: [llength $leaves] leaf nets on the ungated clk tree"
+
+# SRAM clock pins back on the register tree
+foreach pin $sram_clock_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set distance [expr {abs(([$driver xMin] + [$driver xMax]) / 2 - $x) + abs(([$driver yMin] + [$driver yMax]) / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "cts: [[$pin getInst] getName]/clk on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
+}
+
+estimate_parasitics -placement
+repair_clock_nets
+legalize
+estimate_parasitics -placement
+
+# Constraints again with the tree built, so that the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+
+# Setup at SS, then hold at both corners
+repair_timing -setup -repair_tns 100
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 15
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "cts: $hold_buffers hold buffers"
+
+legalize
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build/6_cts.odb
+
+# Reports
+set reports $build/reports
+file mkdir $reports
+
+# Insertion delay per clock and corner, from every register clock pin, in ps
+set latencies [::clock_arrival::latencies]
+set clock_report [open $reports/cts_clock.rpt w]
+puts $clock_report [format "%-6s %-6s %7s %9s %9s %9s %9s" clock corner sinks min max mean spread]
+foreach clock [lsort [dict keys $latencies]] {
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    dict for {corner time} $corners {
+      dict lappend times $corner [expr {$time * 1e12}]
+    }
+  }
+  foreach corner [dict keys $times] {
+    set values [dict get $times $corner]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $clock_report [format "%-6s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $values] \
+      $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]]
+  }
+}
+puts $clock_report "\nSRAM clock pins (ps)"
+foreach pin $sram_clock_pins {
+  set vertex [lindex [[get_pins [[$pin getInst] getName]/clk] vertices] 0]
+  set line [format %-28s [[$pin getInst] getName]]
+  dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+    append line [format " %s %7.1f" $corner [expr {$time * 1e12}]]
+  }
+  puts $clock_report $line
+}
+close $clock_report
+foreach corner {ss ff} {
+  report_clock_skew -setup -scenes $corner >> $reports/cts_clock.rpt
+  report_clock_skew -hold -scenes $corner >> $reports/cts_clock.rpt
+  report_clock_latency -scenes $corner >> $reports/cts_clock.rpt
+}
+
+# Slack by corner, in ps
+set setup_ss [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+set setup_tns_ss [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene ss] max] * 1e12}]
+set summary [open $reports/cts_timing.rpt w]
+puts $summary [format "%-22s %9s %9s" check wns tns]
+puts $summary [format "%-22s %9.2f %9.2f" "setup ss" $setup_ss $setup_tns_ss]
+foreach corner {ff ss} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%-22s %9.2f %9.2f" "hold $corner" \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+puts $summary "\nhold buffers $hold_buffers"
+close $summary
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $reports/cts_timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $reports/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+
+utl::redirectFileBegin $reports/cts_area.rpt
+report_design_area
+utl::redirectFileEnd
+report_design_area
+puts "wns setup ss [format %.2f $setup_ss]"
+puts "tns setup ss [format %.2f $setup_tns_ss]"
+

@@ -13,6 +13,7 @@ uses `THREADS` threads (4 by default).
 | `pdn` | `flow/pdn.tcl` | `3_pdn.odb` |
 | `global_place` | `flow/global_place.tcl` | `4_global_place.odb` |
 | `place` | `flow/detail_place.tcl` | `5_place.odb`, reports and `runs/mctf_place.png` |
+| `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | none |
 | `test-floorplan` | `tests/cases/floorplan/run.sh` | none |
 | `ci-flow` | through `global_place` | `4_global_place.odb` |
