@@ -15,7 +15,7 @@ SETTINGS = flow/settings.tcl flow/load.tcl
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place cts check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place place cts groute check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -25,6 +25,7 @@ global_place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
 cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sha256 of the inputs and is rewritten only when that list changes, so a
@@ -57,6 +58,9 @@ $(STAMPS)/place.sha: $(BUILD)/4_global_place.odb FORCE
 $(STAMPS)/cts.sha: $(BUILD)/5_place.odb FORCE
 	$(call content_stamp,$(BUILD)/5_place.odb flow/cts.tcl constraints/func.sdc $(SETTINGS))
 
+$(STAMPS)/groute.sha: $(BUILD)/6_cts.odb FORCE
+	$(call content_stamp,$(BUILD)/6_cts.odb flow/global_route.tcl constraints/func.sdc $(SETTINGS))
+
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -81,6 +85,10 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/6_cts.log; exit 1; }
 	@grep -E '^(tns|wns|cts:)|^Design area' $(BUILD)/6_cts.log
+
+$(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
+	$(OPENROAD) -log $(BUILD)/7_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/7_groute.log; exit 1; }
+	@grep -E '^(worst slack|tns)|GRT-0018' $(BUILD)/7_groute.log
 
 # Checks
 CHECK_FLOORPLAN = PLACED_DB=$(BUILD)/5_place.odb FLOORPLAN_DB=$(BUILD)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl

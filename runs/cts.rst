@@ -35,3 +35,24 @@ Three causes are open for the next run:
   sinks``), so a gate sees its clock about 250 ps before its registers, and the enable paths keep only about 5 ps.
 
 Not judged here: parasitics from global routing, the sign-off command's clock slew and port skew limits.
+
+groute-1: global route of cts-1
+-------------------------------
+
+``make groute`` (``flow/global_route.tcl``, about a minute at 4 threads) routed the cts-1 database globally on
+M2 to M7 with no overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1227401        347857           28.34%             0 /  0 /  0
+    M3             1622802        501706           30.92%             0 /  0 /  0
+    M4             1243125        170628           13.73%             0 /  0 /  0
+    M5             1360830         89513            6.58%             0 /  0 /  0
+    M6             1073457         75155            7.00%             0 /  0 /  0
+    M7             1092622          5784            0.53%             0 /  0 /  0
+    Total          7620237       1190643           15.62%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 864537 um
+
+On global-route parasitics the worst setup slack at SS is +22.0 ps with TNS 0, and the worst hold slack at SS is
++41.0 ps. This stage loads the SS corner only, so hold at FF on routed parasitics is not judged yet. The usage map of
+the register-file region has not been drawn; with no overflow anywhere the congestion report is empty. Detailed
+routing was not started in this session.

@@ -14,13 +14,17 @@ register-file region below it.
 
 ## Targets and results
 
-The figures come from commit `FIGURES_COMMIT`, in the runs named in the last column (see `runs/runs.rst`). The design
-is not signed off: routing, the clock tree and the whole sign-off run are still open.
+The figures come from commit `64e0d0e`. The runs place-2 and cts-1 (see `runs/runs.rst`) were made from its RTL and
+flow, groute-1 from the same database with the global-route script of the commit after it, and the function figures
+from a CI run of `e719309`, whose RTL and testbench are the same. The design is not signed off: detailed routing,
+the final database and the whole sign-off run are still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) at SS | met: worst slack +31.5 ps, TNS 0, after detailed placement with scan flops, ideal clocks | place-2 |
-| APB clock | 5 ns, asynchronous | met, slack above 1.8 ns | place-2 |
+| core clock | 941 ps (1.0625 GHz) at SS | met after the clock tree: setup +6.4 ps at SS, hold +6.5 ps at FF, TNS 0 (estimated wires, before routing) | cts-1 |
+| APB clock | 5 ns, asynchronous | met, slack above 1.8 ns at placement | place-2 |
+| clock tree | built, LVT | clk insertion 363 to 513 ps at SS (151 ps spread), pclk 154 to 163 ps | cts-1 |
+| routability | no overflow | global route of cts-1: no overflow on M2 to M7, 15.6% of tracks, setup +22.0 ps at SS | groute-1 |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | signoff bench, test=workload |
 | cell count | about 50,000 | 98,463 after synthesis (missed, see `runs/synth-sizing.rst`) | synth |
 | outline | 1.2:1, 54% utilization | 228.096 x 190.080 um core, 54% | place-2 |
@@ -41,10 +45,11 @@ is not signed off: routing, the clock tree and the whole sign-off run are still 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table
 (`doc/design_review.rst`), the reference model and its test, the RTL of every unit at full size, the testbench
 (12 runs, all passing), coverage and mutants, the constraints of both modes, and the flow through detailed
-placement with scan replacement and chain stitching.
+placement with scan replacement and chain stitching, and a first clock tree that meets setup and hold.
 
 Open:
-- the clock tree, routing, the final database, GDS and the hand-off views;
+- detailed routing, the final database, GDS and the hand-off views (global routing runs without overflow);
+- the clock tree's spread and its 8,859 hold buffers, whose causes are in `runs/cts.rst`;
 - the whole sign-off run in both modes, gate-level simulation, the scan shift simulation and the four-state
   reset simulation, and the project checks of IR drop and SRAM power;
 - the cell count, which is twice the planned 50,000 (`runs/synth-sizing.rst`);
@@ -67,6 +72,7 @@ checks with their failing cases, and the sign-off command's early check on the p
 
 | command | what it does |
 |---|---|
+| `make cts`, `make groute` | clock tree with setup and hold repair, then global routing |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement, floorplan check |
 | `make check-vt-share` | SLVT share of the placed cells and its failing case |
 | `make sim ARGS=+test=workload` | one testbench run in Verilator |

@@ -14,6 +14,7 @@ uses `THREADS` threads (4 by default).
 | `global_place` | `flow/global_place.tcl` | `4_global_place.odb` |
 | `place` | `flow/detail_place.tcl` | `5_place.odb`, reports and `runs/mctf_place.png` |
 | `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
+| `groute` | `flow/global_route.tcl` | `7_groute.odb` and the routed-estimate timing report |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | none |
 | `test-floorplan` | `tests/cases/floorplan/run.sh` | none |
 | `ci-flow` | through `global_place` | `4_global_place.odb` |
