@@ -61,6 +61,17 @@ output port, cycle by cycle, over all twelve runs:
   sequencer counts engine done pulses only while all four engines run, and they run in lockstep, so it still
   samples the results in the cycle when all four are final.
 
+Known weaknesses
+----------------
+
+- Where the old and the new table give the same output for a block, the bench cannot tell which one the block used,
+  so the commit point is only partly checked.
+- TREADY is checked during reset, for the center-unit rate and through the block spacing and throughput figures. The
+  rule that a strip waits for a free slot is not modelled cycle by cycle.
+- PRDATA is checked only in the cycle an access completes, and input_error only once the outputs have drained.
+- Only FILTER_LANES = 1 is simulated. The filter supports 1, 2 and 4 lanes; 3 is not supported, because a unit of 8
+  pixels must divide evenly among the lanes.
+
 Not yet run
 -----------
 
