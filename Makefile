@@ -15,7 +15,7 @@ SETTINGS = flow/settings.tcl flow/load.tcl
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place cts groute check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place place cts groute route congestion-map check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -26,6 +26,7 @@ place: $(BUILD)/5_place.odb
 	$(CHECK_FLOORPLAN)
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sha256 of the inputs and is rewritten only when that list changes, so a
@@ -61,6 +62,9 @@ $(STAMPS)/cts.sha: $(BUILD)/5_place.odb FORCE
 $(STAMPS)/groute.sha: $(BUILD)/6_cts.odb FORCE
 	$(call content_stamp,$(BUILD)/6_cts.odb flow/global_route.tcl constraints/func.sdc $(SETTINGS))
 
+$(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
+	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
+
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -90,6 +94,10 @@ $(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
 	$(OPENROAD) -log $(BUILD)/7_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/7_groute.log; exit 1; }
 	@grep -E '^(worst slack|tns)|GRT-0018' $(BUILD)/7_groute.log
 
+$(BUILD)/8_route.odb: $(STAMPS)/route.sha
+	$(OPENROAD) -log $(BUILD)/8_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/8_route.log; exit 1; }
+	@grep -E 'DRT-0198|Design area|violations' $(BUILD)/8_route.log | tail -5
+
 # Checks
 CHECK_FLOORPLAN = PLACED_DB=$(BUILD)/5_place.odb FLOORPLAN_DB=$(BUILD)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -102,6 +110,45 @@ test-floorplan: $(BUILD)/5_place.odb $(BUILD)/3_pdn.odb
 check-vt-share: $(BUILD)/5_place.odb
 	PLACED_DB=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_vt_share.tcl
 	bash tests/cases/vt_share/run.sh $(BUILD)
+
+# Congestion map of the register file region, committed as runs/mctf_regfile_congestion.png
+congestion-map: $(BUILD)/6_cts.odb
+	CTS_DB=$(BUILD)/6_cts.odb IMAGE=runs/mctf_regfile_congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit -log $(BUILD)/congestion_map.log scripts/congestion_map.tcl > /dev/null
+	@grep -E 'GRT-0018|written' $(BUILD)/congestion_map.log
+
+SIGNOFF_OUT ?= build/signoff/mctf
+MAX_SKEW_PS ?=
+
+.PHONY: check-clock-tree test-clock-tree check-sram-power test-sram-power power-sources check-power-sources
+
+# Clock tree at SS and FF on the routed layout. MAX_SKEW_PS empty means no skew limit.
+check-clock-tree: $(BUILD)/9_final.odb $(BUILD)/9_final.spef
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DB=$(BUILD)/9_final.odb SPEF=$(BUILD)/9_final.spef MAX_SKEW_PS=$(MAX_SKEW_PS) \
+	  REPORT=$(BUILD)/reports/clock_tree.rpt $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD)/reports/clock_tree.log 2>&1 \
+	  || { tail -30 $(BUILD)/reports/clock_tree.log; exit 1; }
+	@cat $(BUILD)/reports/clock_tree.rpt
+
+# Failing cases: a 1 ps skew limit on 6_cts.odb and a database with no tree (5_place.odb). About 6 minutes, 2 GB.
+test-clock-tree: $(BUILD)/6_cts.odb $(BUILD)/5_place.odb
+	bash tests/cases/clock_tree/run.sh $(BUILD)
+
+# SRAM power floors (R10) from signoff's power run; run `signoff run signoff/mctf.toml --only power` first
+check-sram-power:
+	python3 scripts/check_sram_power.py $(SIGNOFF_OUT)/power/instances.tsv
+
+test-sram-power:
+	bash tests/cases/sram_power/run.sh $(BUILD)
+
+# IR feed points, regenerated only by hand after a change of the M7 pins; the file is committed
+power-sources: $(BUILD)/3_pdn.odb
+	LAYOUT_DB=$(BUILD)/3_pdn.odb POWER_SOURCES=signoff/mctf.power.toml $(OPENROAD) scripts/power_sources.tcl
+
+# The committed feed points still fit the layout's M7 pins
+check-power-sources: $(BUILD)/3_pdn.odb
+	LAYOUT_DB=$(BUILD)/3_pdn.odb POWER_SOURCES=$(BUILD)/mctf.power.toml $(OPENROAD) scripts/power_sources.tcl > /dev/null
+	diff signoff/mctf.power.toml $(BUILD)/mctf.power.toml
 
 # CI runs through global placement, whose checks stop at the first broken constraint, macro or supply
 ci-flow:
