@@ -150,6 +150,32 @@ check-power-sources: $(BUILD)/3_pdn.odb
 	LAYOUT_DB=$(BUILD)/3_pdn.odb POWER_SOURCES=$(BUILD)/mctf.power.toml $(OPENROAD) scripts/power_sources.tcl > /dev/null
 	diff signoff/mctf.power.toml $(BUILD)/mctf.power.toml
 
+.PHONY: scan-shift scan-shift-cts test-scan-shift reset-xsim test-reset-xsim
+
+# Shift through every chain of the final netlist (Verilator, 4 threads, about 2.5 min)
+scan-shift: $(BUILD)/9_final.v
+	python3 scripts/scan_shift.py $(BUILD)/9_final.v --work $(BUILD)/scan_shift --threads 4
+
+test-scan-shift: $(BUILD)/9_final.v
+	bash tests/cases/scan_shift/run.sh $(BUILD)/9_final.v $(BUILD)/tests/scan_shift
+
+# The same check on the clock tree database, before a final netlist exists
+$(BUILD)/scan_shift_cts/6_cts.v: $(BUILD)/6_cts.odb scripts/scan_shift_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(OPENROAD) scripts/scan_shift_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+scan-shift-cts: $(BUILD)/scan_shift_cts/6_cts.v
+	python3 scripts/scan_shift.py $< --work $(BUILD)/scan_shift_cts --threads 4
+
+# Outputs known after reset (Icarus, four-state, gate level; under a minute)
+# The payload outputs are undefined until their first transfer (doc/interface.rst, Resets)
+reset-xsim: $(BUILD)/1_synth.v
+	RESET_XSIM_WAIVE="m_axis_tdata m_axis_tuser mv_data apb_prdata" bash scripts/reset_xsim.sh $(BUILD)/1_synth.v $(BUILD)/reset_xsim
+
+# Resynthesizes a mutated RTL copy with flow/synth.tcl, about 3 min
+test-reset-xsim:
+	bash tests/cases/reset_xsim/run.sh $(BUILD)/tests/reset_xsim
+
 # CI runs through global placement, whose checks stop at the first broken constraint, macro or supply
 ci-flow:
 	$(MAKE) --no-print-directory global_place

@@ -202,6 +202,11 @@ Each domain can be reset alone. While a reset is asserted, and until its synchro
 domain accepts a transfer: s_axis_tready, m_axis_tvalid and mv_valid are low during a core reset, and apb_pready is
 low during an APB reset. The SoC runs each clock for at least 8 of its cycles while its reset is asserted.
 
+Every control output (s_axis_tready, m_axis_tvalid, m_axis_tlast, mv_valid, apb_pready and apb_pslverr) is 0 or 1
+from the first clock edge of its reset on. The payload (m_axis_tdata, m_axis_tuser, mv_data and apb_prdata) is
+undefined after a reset until the first transfer that carries it, because the output registers that hold it have no
+reset. As on any AXI4-Stream or APB port, it must be read only with TVALID high or in the access phase of a read.
+
 A core reset alone returns the core to idle and discards every block in it. A block in flight on m_axis or mv is cut
 off without TLAST or its last motion beat, and the next beat after the reset is the first beat of a new block. The
 input port restarts in the state that it takes after an input error, so it drops beats until a row-start center beat,
