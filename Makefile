@@ -15,7 +15,7 @@ SETTINGS = flow/settings.tcl flow/load.tcl
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place cts groute route congestion-map check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place place cts groute route final gds views congestion-map check-vt-share-final check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -27,6 +27,9 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+final: $(BUILD)/reports/9_final_ss.rpt $(BUILD)/reports/9_final_ff.rpt
+gds: $(BUILD)/9_final.gds
+views: $(addprefix $(BUILD)/views/mctf,.lef .v .spef .sdc _ss.lib _ff.lib)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sha256 of the inputs and is rewritten only when that list changes, so a
@@ -65,6 +68,18 @@ $(STAMPS)/groute.sha: $(BUILD)/6_cts.odb FORCE
 $(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
 	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
 
+$(STAMPS)/final.sha: $(BUILD)/8_route.odb FORCE
+	$(call content_stamp,$(BUILD)/8_route.odb flow/final.tcl $(SETTINGS))
+
+$(STAMPS)/final_timing.sha: $(BUILD)/9_final.spef FORCE
+	$(call content_stamp,$(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/final_timing.tcl constraints/func.sdc flow/settings.tcl)
+
+$(STAMPS)/gds.sha: $(BUILD)/9_final.spef FORCE
+	$(call content_stamp,$(BUILD)/9_final.def $(BUILD)/reports/9_final_cuts.rpt flow/gds.py)
+
+$(STAMPS)/views.sha: $(BUILD)/9_final.spef FORCE
+	$(call content_stamp,$(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/views.tcl constraints/func.sdc flow/settings.tcl)
+
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -97,6 +112,44 @@ $(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
 $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(BUILD)/8_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/8_route.log; exit 1; }
 	@grep -E 'DRT-0198|Design area|violations' $(BUILD)/8_route.log | tail -5
+
+# final.tcl writes 9_final.odb, .def, .lef, .v, _logic.v and reports/9_final_cuts.rpt ahead of
+# the SPEF, so the SPEF stands for the whole set.
+$(BUILD)/9_final.spef: $(STAMPS)/final.sha
+	$(OPENROAD) -log $(BUILD)/9_final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/9_final.log; exit 1; }
+	@grep -E 'RCX-0(040|107)' $(BUILD)/9_final.log
+
+$(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.spef
+	@test -f $@
+
+$(BUILD)/reports/9_final_%.rpt: $(STAMPS)/final_timing.sha
+	CORNER=$* $(OPENROAD) -log $(BUILD)/9_final_$*.log flow/final_timing.tcl > /dev/null || { tail -20 $(BUILD)/9_final_$*.log; exit 1; }
+	@grep -E '^(worst|tns) ' $(BUILD)/9_final_$*.log
+
+$(BUILD)/9_final.gds: $(STAMPS)/gds.sha
+	klayout -zz -r flow/gds.py > $(BUILD)/9_final_gds.log 2>&1 || { tail -20 $(BUILD)/9_final_gds.log; exit 1; }
+	@cat $(BUILD)/reports/9_final_gds.rpt
+
+$(BUILD)/views/mctf_%.lib: $(STAMPS)/views.sha
+	CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+
+$(BUILD)/views/mctf.lef: $(BUILD)/9_final.spef
+	@mkdir -p $(@D)
+	cp $(BUILD)/9_final.lef $@
+
+# The hand-off netlist leaves out taps, fillers and decaps, which have no Liberty
+$(BUILD)/views/mctf.v: $(BUILD)/9_final.spef
+	@mkdir -p $(@D)
+	cp $(BUILD)/9_final_logic.v $@
+
+$(BUILD)/views/mctf.spef: $(BUILD)/9_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Functional constraints as timed at SS, with units and reference pins written out
+$(BUILD)/views/mctf.sdc: $(BUILD)/reports/9_final_ss.rpt
+	@mkdir -p $(@D)
+	cp $(BUILD)/9_final_ss.sdc $@
 
 # Checks
 CHECK_FLOORPLAN = PLACED_DB=$(BUILD)/5_place.odb FLOORPLAN_DB=$(BUILD)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -175,6 +228,30 @@ reset-xsim: $(BUILD)/1_synth.v
 # Resynthesizes a mutated RTL copy with flow/synth.tcl, about 3 min
 test-reset-xsim:
 	bash tests/cases/reset_xsim/run.sh $(BUILD)/tests/reset_xsim
+
+# Whole sign-off of the final layout, then the project's own checks of what the command does not measure.
+# Every step runs and its verdict is counted at the end, so one miss does not hide the others.
+SIGNOFF_THREADS ?= 8
+.PHONY: signoff signoff-run signoff-checks
+
+signoff-run: $(BUILD)/9_final.gds views
+	signoff run signoff/mctf.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+
+signoff-checks: $(BUILD)/9_final.gds
+	@rm -f $(BUILD)/checks_results.txt
+	@for check in check-floorplan check-vt-share-final check-sram-power check-clock-tree scan-shift reset-xsim; do \
+	  if $(MAKE) --no-print-directory $$check; then echo "pass $$check"; else echo "fail $$check"; fi >> $(BUILD)/checks_results.txt; \
+	done
+	@cat $(BUILD)/checks_results.txt
+	@! grep -q '^fail' $(BUILD)/checks_results.txt
+
+signoff:
+	$(MAKE) --no-print-directory THREADS=8 gds views
+	$(MAKE) --no-print-directory signoff-run; $(MAKE) --no-print-directory signoff-checks
+
+# SLVT share of the final layout, fill aside
+check-vt-share-final: $(BUILD)/9_final.gds
+	PLACED_DB=$(BUILD)/9_final.odb $(OPENROAD) scripts/check_vt_share.tcl
 
 # CI runs through global placement, whose checks stop at the first broken constraint, macro or supply
 ci-flow:

@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/mctf.toml
 CI_OUT = build/signoff
 
-.PHONY: model-test ci ci-function ci-early ci-floorplan
+.PHONY: model-test ci ci-function ci-early ci-floorplan ci-checks
 
 model-test:
 	verilator --binary -j $(THREADS) -Wno-fatal --top-module mctf_model_test -Mdir build/model_test \
@@ -24,6 +24,11 @@ ci-floorplan: $(BUILD)/5_place.odb $(BUILD)/3_pdn.odb
 	bash tests/cases/floorplan/run.sh $(BUILD)
 	$(MAKE) --no-print-directory check-vt-share
 
+# Reset X simulation of the synthesized netlist, and the SRAM power check's failing cases
+ci-checks: $(BUILD)/1_synth.v
+	$(MAKE) --no-print-directory reset-xsim
+	$(MAKE) --no-print-directory test-sram-power
+
 # The function checks run beside the flow; each step's verdict is counted at the end
 ci:
 	@mkdir -p build
@@ -33,6 +38,7 @@ ci:
 	{ $(MAKE) --no-print-directory THREADS=8 place && echo "pass ci-flow" || echo "fail ci-flow"; } >> build/ci_results.txt; \
 	{ $(MAKE) --no-print-directory ci-floorplan && echo "pass ci-floorplan" || echo "fail ci-floorplan"; } >> build/ci_results.txt; \
 	{ $(MAKE) --no-print-directory ci-early && echo "pass ci-early" || echo "fail ci-early"; } >> build/ci_results.txt; \
+	{ $(MAKE) --no-print-directory ci-checks && echo "pass ci-checks" || echo "fail ci-checks"; } >> build/ci_results.txt; \
 	wait; \
 	cat build/ci_function.log; \
 	cat build/ci_results.txt; \

@@ -15,6 +15,10 @@ uses `THREADS` threads (4 by default).
 | `place` | `flow/detail_place.tcl` | `5_place.odb`, reports and `runs/mctf_place.png` |
 | `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
 | `groute` | `flow/global_route.tcl` | `7_groute.odb` and the routed-estimate timing report |
+| `route` | `flow/detail_route.tcl` | `8_route.odb`, with fill and decaps |
+| `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF |
+| `gds` | `flow/gds.py` (KLayout) | `9_final.gds` |
+| `views` | `flow/views.tcl` | `views/`: LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | none |
 | `test-floorplan` | `tests/cases/floorplan/run.sh` | none |
 | `ci-flow` | through `global_place` | `4_global_place.odb` |
@@ -100,6 +104,24 @@ cost six minutes. After global placement the ports get buffers, then slew, capac
 repaired, and then setup at SS with ideal clocks. The scan enable is freed from its case analysis for
 these steps, so that its 13,700 loads get a buffer tree. test_mode stays held, because it opens the reset
 bypass, and a free test_mode would show paths from the reset pins that functional mode never has.
+
+## Routing and hand-off
+
+Before detailed routing, every free site is filled with decaps and fillers of the neighbouring flavour, because
+cells added after routing can break spacing to its wires. The stage also removes the nine tie cells and buffers
+that drove `scan_out` in the synthesized netlist. Stitching moved each port onto its chain's last net and left the
+old net with the port's name, which `write_verilog` then wrote as a second driver of the port.
+
+Detailed routing uses M2 to M7 and the router's default of 64 iterations at most. At about 250,000 instances with
+fill it needs 35 GB, so no other large job can run beside it on this machine.
+
+`flow/final.tcl` writes the database and DEF before extraction, then the netlist with and without physical cells,
+the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The kit has one extraction corner, which serves
+both timing corners. `flow/final_timing.tcl` times the SPEF at one corner per session. `flow/gds.py` streams the
+DEF through KLayout with the three standard-cell libraries and checks the via count against the database, because
+a layer map that misses the DEF's folder drops the vias with a warning only. The SRAMs have no layout and stay
+empty cells. `flow/views.tcl` writes the Liberty model at one corner per session, from a copy of the functional
+constraints without `set_driving_cell`, because the driver's delay would otherwise sit in every arc.
 
 ## Checks
 
