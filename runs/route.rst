@@ -24,8 +24,23 @@ pin access  none         10 min
 3           345          16 min
 4           106          3 min
 5           69           3 min
-6, 7        46, 46       about 3 min each
+6 to 9      46 to 18     about 3 min each
+10 to 53    3            about 2 min each, the router's "stubborn tiles" passes
 ==========  ===========  ============
+
+The last three markers are metal spacing, one each on M2, M4 and M6::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    Viol/Layer          M2     M4     M6
+    Metal Spacing        1      1      1
+
+From the 10th iteration on, every pass ended with the same three markers, so the remaining iterations up to the
+router's limit of 64 change nothing. They are left for a scripted ECO on the routed database, which destroys the
+wires of the nets at the markers and routes them again, rather than for a new routing run. Wire length is
+692,338 um (M2 155,183, M3 294,842, M4 141,733 and M5 52,839 um).
 
 The first two iterations take most of the time, because the first pass leaves violations in nearly every worker
 region. The run peaked at 37.5 GB, so nothing else of size could run beside it.
+
+The database ``8_route.odb`` is written only after the last iteration, so the final stage, the GDS and the whole
+sign-off run on the routed layout are not in this record.
