@@ -25,7 +25,7 @@ pin access  none         10 min
 4           106          3 min
 5           69           3 min
 6 to 9      46 to 18     about 3 min each
-10 to 53    3            about 2 min each, the router's "stubborn tiles" passes
+10 to 63    3            about 2 min each, the router's "stubborn tiles" passes
 ==========  ===========  ============
 
 The last three markers are metal spacing, one each on M2, M4 and M6::
@@ -34,13 +34,19 @@ The last three markers are metal spacing, one each on M2, M4 and M6::
     Viol/Layer          M2     M4     M6
     Metal Spacing        1      1      1
 
-From the 10th iteration on, every pass ended with the same three markers, so the remaining iterations up to the
-router's limit of 64 change nothing. They are left for a scripted ECO on the routed database, which destroys the
+All three lie on the west edge of the keep-out (x = 83.376 um), between its routing obstruction and the nets
+``_006798_`` (M2), ``_006795_`` (M4) and ``rf_rd_data[320]`` (M6), from ``reports/8_route_drc.rpt``. From the 10th
+iteration on, every pass ended with the same three markers, so the later iterations up to the router's limit of 64
+changed nothing and cost about 1.5 hours. The run ended with::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 0 net violations.
+    Design area 24702 um^2 57% utilization. They are left for a scripted ECO on the routed database, which destroys the
 wires of the nets at the markers and routes them again, rather than for a new routing run. Wire length is
 692,338 um (M2 155,183, M3 294,842, M4 141,733 and M5 52,839 um).
 
 The first two iterations take most of the time, because the first pass leaves violations in nearly every worker
 region. The run peaked at 37.5 GB, so nothing else of size could run beside it.
 
-The database ``8_route.odb`` is written only after the last iteration, so the final stage, the GDS and the whole
-sign-off run on the routed layout are not in this record.
+The run took 5 hours 50 minutes. The final stage, the GDS and the whole sign-off run on the routed layout were not
+run yet and are not in this record.
