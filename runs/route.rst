@@ -50,3 +50,25 @@ region. The run peaked at 37.5 GB, so nothing else of size could run beside it.
 
 The run took 5 hours 50 minutes. The final stage, the GDS and the whole sign-off run on the routed layout were not
 run yet and are not in this record.
+
+Extracted timing of route-1
+---------------------------
+
+``flow/final.tcl`` and ``flow/final_timing.tcl`` were run on ``8_route.odb`` in a scratch build folder (4 threads,
+one corner per session, OpenRCX with the kit's single set of rules). ``flow/gds.py`` streamed all 267,627 cells
+with every via cut equal to the database's, and the six hand-off views were written. This is the flow's own
+timing, not the sign-off command's.
+
+======  ==========================  =========================  =========================
+corner  setup WNS / TNS (ps)        hold WNS / TNS (ps)        failing endpoints
+======  ==========================  =========================  =========================
+SS      -22.64 / -212.26            +9.97 / 0                  29 setup
+FF      +150.04 / 0                 -12.69 / -86.47            19 hold
+======  ==========================  =========================  =========================
+
+The setup misses run from ``m_axis_tready`` into the ``m_axis_tdata`` registers. Their budget counts from the mean
+clock arrival, which the SDC takes at ``u_filter.raw[346]/CLK`` (429 ps behind a clock gate), while the capturing
+registers are clocked at about 342 ps. The hold misses are mostly on scan SI pins in ``u_filter``, which functional
+mode still checks, plus ``u_filter.feed[2]/D`` and ``u_luma_win[3].u_ram/we_in`` (-4.5 ps). After extraction 80 pins
+miss the 320 ps slew limit at SS, all on one net in ``u_regfile`` (an INVx13 with 53 loads over about 60 um, 372 ps
+at worst). These, and the three spacing markers, are for the ECO stage.

@@ -13,9 +13,12 @@ place-0   detailed placement   99,803      none      none      none  none      n
 place-1   detailed placement   99,019      -61.3     -61.3     none  0         none  23,439       place.rst
 place-2   detailed placement   98,463      +31.5     0         none  not run   none  23,513       place.rst
 cts-1     clock tree           98,463      +6.4      0         +6.5  not run   none  24,703       cts.rst
-groute-1  global route         98,463      +22.0     0         none  0         none  24,703       cts.rst
-route-1   detailed route       98,463      none      none      none  0         3     none         route.rst (unfinished)
+groute-1  global route         98,463      +22.0*    0         none  0         none  24,703       cts.rst
+route-1   detailed route       98,463      -22.6     -212.3    -12.7 0         3     24,702       route.rst
 ========  ===================  ==========  ========  ========  ====  ========  ====  ===========  =================================
+
+\* ``flow/global_route.tcl`` reads the SDC without ``::clock_tree_built``, so groute-1 was timed with ideal clocks and
+its figure cannot be compared with the others after the tree.
 
 Cells are the synthesized count; area is the placed design area from the placer (cells and macros). place-2 was made by ``make place THREADS=8`` in 21 minutes, of which global placement took about 17.
 

@@ -21,10 +21,10 @@ design is not signed off: the final database, GDS and the whole sign-off run on 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) at SS | met after the clock tree: setup +6.4 ps at SS, hold +6.5 ps at FF, TNS 0 (estimated wires) | cts-1 |
+| core clock | 941 ps (1.0625 GHz) at SS | missed after routing with extracted parasitics: setup -22.6 ps at SS (29 endpoints, port paths), hold -12.7 ps at FF (19 endpoints, mostly scan inputs); cts-1 met both on estimated wires | route-1 |
 | APB clock | 5 ns, asynchronous | met, slack above 1.8 ns at placement | place-2 |
 | clock tree | built, LVT | clk insertion 364 to 441 ps at the registers at SS (77 ps spread), SRAMs 426 to 515 ps; pclk 154 to 163 ps | cts-1 |
-| routability | no overflow, no DRC | global route without overflow on M2 to M7 (15.6% of tracks); detailed routing complete with 3 spacing markers at the keep-out's edge, no antenna violation | groute-1, route-1 |
+| routability | no overflow, no DRC | global route without overflow on M2 to M7 (15.6% of tracks), timed there with ideal clocks by mistake; detailed routing complete with 3 spacing markers at the keep-out's edge, no antenna violation | groute-1, route-1 |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | signoff bench, test=workload |
 | cell count | about 50,000 | 98,463 after synthesis (missed, see `runs/synth-sizing.rst`) | synth |
 | outline | 1.2:1, 54% utilization | 228.096 x 190.080 um core, 54% at floorplan, 57% after the clock tree | place-2, cts-1 |
@@ -57,8 +57,9 @@ The RTL is frozen at commit `e4d6a1c`, the last RTL change: 98,463 cells after s
 report, a review or a failing test, and CI runs coverage on every commit.
 
 Open:
-- the 3 spacing markers of route-1 at the keep-out's west edge, which an ECO stage is to fix; the final database,
-  GDS and the hand-off views from the routed database;
+- an ECO stage on route-1 for its 3 spacing markers at the keep-out's west edge, 29 setup and 19 hold misses and
+  80 slew misses on one register-file net (`runs/route.rst`); the committed final, GDS and view stages ran on
+  route-1 in a scratch folder only;
 - the whole sign-off run in both modes, with its misses in `signoff/pending`, and the IR drop and SRAM power
   figures that come from it;
 - the clock tree's 8,859 hold buffers and the SRAMs clocked up to 74 ps after the registers (`runs/cts.rst`);
