@@ -1,6 +1,9 @@
 # Physical flow of mctf, synthesis through clock tree synthesis
 
 THREADS ?= 4
+# Detailed routing needs about 38 GB and runs alone, so it takes 12 threads whatever THREADS is.
+# The router's result depends on its thread count, which is pinned here.
+ROUTE_THREADS = 12
 BUILD ?= build/mctf
 RTL_FILES ?= rtl/files.f
 FLOW_HOME ?= /opt/orfs/flow
@@ -15,7 +18,7 @@ SETTINGS = flow/settings.tcl flow/load.tcl
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global_place place cts groute route final gds views congestion-map check-vt-share-final check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place place cts groute route eco final gds views congestion-map check-vt-share-final check-floorplan test-floorplan check-vt-share ci-flow size-core clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -27,6 +30,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_1_eco.odb
 final: $(BUILD)/reports/9_final_ss.rpt $(BUILD)/reports/9_final_ff.rpt
 gds: $(BUILD)/9_final.gds
 views: $(addprefix $(BUILD)/views/mctf,.lef .v .spef .sdc _ss.lib _ff.lib)
@@ -60,16 +64,19 @@ $(STAMPS)/place.sha: $(BUILD)/4_global_place.odb FORCE
 	$(call content_stamp,$(BUILD)/4_global_place.odb flow/detail_place.tcl constraints/func.sdc $(SETTINGS))
 
 $(STAMPS)/cts.sha: $(BUILD)/5_place.odb FORCE
-	$(call content_stamp,$(BUILD)/5_place.odb flow/cts.tcl constraints/func.sdc $(SETTINGS))
+	$(call content_stamp,$(BUILD)/5_place.odb flow/cts.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
 
 $(STAMPS)/groute.sha: $(BUILD)/6_cts.odb FORCE
-	$(call content_stamp,$(BUILD)/6_cts.odb flow/global_route.tcl constraints/func.sdc $(SETTINGS))
+	$(call content_stamp,$(BUILD)/6_cts.odb flow/global_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
 
 $(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
 	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
 
-$(STAMPS)/final.sha: $(BUILD)/8_route.odb FORCE
-	$(call content_stamp,$(BUILD)/8_route.odb flow/final.tcl $(SETTINGS))
+$(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
+	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+
+$(STAMPS)/final.sha: $(BUILD)/8_1_eco.odb FORCE
+	$(call content_stamp,$(BUILD)/8_1_eco.odb flow/final.tcl $(SETTINGS))
 
 $(STAMPS)/final_timing.sha: $(BUILD)/9_final.spef FORCE
 	$(call content_stamp,$(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/final_timing.tcl constraints/func.sdc flow/settings.tcl)
@@ -107,11 +114,15 @@ $(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
 
 $(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
 	$(OPENROAD) -log $(BUILD)/7_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/7_groute.log; exit 1; }
-	@grep -E '^(worst slack|tns)|GRT-0018' $(BUILD)/7_groute.log
+	@grep -E '^groute:|GRT-0018' $(BUILD)/7_groute.log
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.sha
-	$(OPENROAD) -log $(BUILD)/8_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/8_route.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/8_route.log; exit 1; }
 	@grep -E 'DRT-0198|Design area|violations' $(BUILD)/8_route.log | tail -5
+
+$(BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_1_eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/8_1_eco.log; exit 1; }
+	@grep -E '^eco:|Design area' $(BUILD)/8_1_eco.log
 
 # final.tcl writes 9_final.odb, .def, .lef, .v, _logic.v and reports/9_final_cuts.rpt ahead of
 # the SPEF, so the SPEF stands for the whole set.

@@ -1,31 +1,5 @@
 # Clock trees, then setup repair at SS and hold repair at SS and FF
-source flow/settings.tcl
-
-set build $::env(BUILD)
-set_thread_count $::env(THREADS)
-
-# The kit's Liberty has timing groups on output pins, which OpenSTA reports and skips
-suppress_message STA 1212
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-
-# Two corners, SS for setup and FF for hold. The SRAMs have a typical view only, which serves both.
-set fast_libs {}
-foreach vt $vt_flavors {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    lappend fast_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]]
-  }
-}
-define_corners ss ff
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-  read_liberty -corner ff $lib
-}
+source flow/load_corners.tcl
 
 read_db $build/5_place.odb
 set block [ord::get_db_block]
@@ -36,30 +10,6 @@ source $platform/setRC.tcl
 # The platform's clock wire estimate is 51 ohm/um, while the clock layers are M4 to M7 and M5 has 19
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells $dont_use_cells]
-
-# The detailed placer treats every region as a fence. Before each legalization, the new cells
-# that lie inside the register file region join its group, or they find no site (DPL-0036).
-proc legalize {} {
-  set block [ord::get_db_block]
-  set region [$block findRegion regfile]
-  set group [lindex [$region getGroups] 0]
-  set region_box [lindex [$region getBoundaries] 0]
-  set core [$block getCoreArea]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-    if {[string match u_regfile/* [$inst getName]] ||
-        ($x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax])} {
-      $group addInst $inst
-      incr joined
-    }
-  }
-  puts "cts: $joined cells joined the register file group"
-  detailed_placement
-}
 
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from
@@ -132,7 +82,7 @@ foreach pin $sram_clock_pins {
 
 estimate_parasitics -placement
 repair_clock_nets
-legalize
+legalize cts
 estimate_parasitics -placement
 
 # Constraints again with the tree built, so that the port budgets count from the mean clock arrival
@@ -147,7 +97,7 @@ repair_timing -hold -hold_margin 15
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 puts "cts: $hold_buffers hold buffers"
 
-legalize
+legalize cts
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,9 +1,9 @@
 # Final database, DEF, netlists, abstract and parasitics of the routed block
 source flow/load.tcl
 
-read_db $build/8_route.odb
+read_db $build/8_1_eco.odb
 if {![design_is_routed]} {
-  error "8_route.odb has unrouted nets"
+  error "8_1_eco.odb has unrouted nets"
 }
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.

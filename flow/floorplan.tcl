@@ -40,8 +40,13 @@ foreach layer $keepout_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
 }
 
-# Rows stop at the keep-out, so no tap or rail lands inside it
+# Rows stop short of the keep-out by a halo on its west and east sides, so no tap or rail lands
+# inside it and no cell's pins sit against its routing obstructions. Without the halo the router
+# left spacing markers between those obstructions and wires at pins beside its west edge.
+set keepout_row_halo 0.432
 lassign $keepout_box cut_x0 cut_y0 cut_x1 cut_y1
+set cut_x0 [expr {$cut_x0 - [to_dbu $keepout_row_halo]}]
+set cut_x1 [expr {$cut_x1 + [to_dbu $keepout_row_halo]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < $cut_y0 || [$box yMin] > $cut_y1} continue

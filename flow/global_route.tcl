@@ -1,20 +1,78 @@
-# Global routing of the clock-tree database, with timing from the routed estimate at SS
-source flow/load.tcl
+# Global routing of the clock-tree database, then repair on global-route parasitics:
+# slew and capacitance, setup at SS and hold at FF, each with a margin for what extraction adds.
+source flow/load_corners.tcl
 
 read_db $build/6_cts.odb
+set block [ord::get_db_block]
+# The tree is built, so the clocks are propagated and the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
 read_sdc $sdc_file
+# The scan enable stays free, as in the clock-tree stage, so that the shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells $dont_use_cells]
 
 # Signals on M2 to M7, clocks on M4 to M7; M8 and M9 belong to the SoC grid
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-file mkdir $build/reports
-global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
-# Timing on global-route parasitics
+proc slack_summary {label} {
+  set line "groute: $label"
+  foreach {corner kind} {ss max ff min} {
+    set scene [sta::find_scene $corner]
+    append line [format " %s %s wns %.2f tns %.2f" $corner $kind \
+      [expr {[sta::worst_slack_scene $scene $kind] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e12}]]
+  }
+  puts $line
+}
+
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/groute_timing.rpt
+slack_summary "before repair"
+
+# Margins. route-1, repaired at placement parasitics, came out of extraction 29 ps worse in setup
+# than the clock-tree stage had it, 12.7 ps short of hold at FF on 19 endpoints, and one 53-load
+# net in u_regfile missed the slew limit. Repair here runs on one thread and reroutes each change:
+# a setup margin of 25 ps had not finished after 30 minutes, while 10 ps took 3 and left +21 ps.
+# A hold margin of 25 ps put 11,325 endpoints under repair, which had not finished after 30
+# minutes either, so hold is repaired here without margin and again on extracted parasitics in
+# the ECO stage, where few endpoints remain.
+set setup_margin 10
+set hold_margin 0
+set slew_margin 10
+
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+legalize groute
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_drv.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+legalize groute
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+puts "groute: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -global_routing
+slack_summary "after repair"
+
+# Reports
+utl::redirectFileBegin $reports/groute_timing.rpt
+slack_summary "after repair"
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+utl::redirectFileEnd
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_drv.rpt
+utl::redirectFileBegin $reports/groute_area.rpt
+report_design_area
+utl::redirectFileEnd
+report_design_area
 
 write_db $build/7_groute.odb

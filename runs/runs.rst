@@ -15,6 +15,9 @@ place-2   detailed placement   98,463      +31.5     0         none  not run   n
 cts-1     clock tree           98,463      +6.4      0         +6.5  not run   none  24,703       cts.rst
 groute-1  global route         98,463      +22.0*    0         none  0         none  24,703       cts.rst
 route-1   detailed route       98,463      -22.6     -212.3    -12.7 0         3     24,702       route.rst
+place-3   detailed placement   98,463      +33.6     0         none  not run   none  23,281       runs.rst (second pass)
+cts-2     clock tree           98,463      +12.5     0         +13.2 not run   none  24,495       runs.rst (second pass)
+groute-2  global route         98,463      +21.5     0         +0.7  0         none  24,495       runs.rst (second pass)
 ========  ===================  ==========  ========  ========  ====  ========  ====  ===========  =================================
 
 \* ``flow/global_route.tcl`` reads the SDC without ``::clock_tree_built``, so groute-1 was timed with ideal clocks and
@@ -43,3 +46,39 @@ structure    fail     nine ``scan_out`` nets with two drivers, fixed in the rout
 grid         fail     34,120 supply pins off their nets, since CTS and repair cells were added after the
                       last global_connect; the route stage runs global_connect after fill
 ===========  =======  ===============================================================================
+
+Second pass
+-----------
+
+The layout was built again from synthesis (``make route THREADS=8``; synthesis gave the same 98,463 cells) with
+four changes to the flow, each for a cause that route-1 showed:
+
+- Rows end 0.432 um short of the keep-out's west and east edges (``flow/floorplan.tcl``), for route-1's three
+  spacing markers against the keep-out's routing obstruction.
+- ``flow/global_route.tcl`` reads the SDC with the tree built (propagated clocks, port budgets from the mean
+  arrival), loads SS and FF, and repairs slew, setup (10 ps margin) and hold (no margin) on global-route
+  parasitics, for route-1's setup miss on the ``m_axis_tready`` paths and its slew miss in ``u_regfile``.
+- Detailed routing stops after pass 16 and runs on 12 threads (``ROUTE_THREADS``).
+- A scripted ECO stage (``flow/eco.tcl``) follows routing, for what extraction shows.
+
+place-3 took about 12 minutes (global placement about 10), cts-2 about 7 and groute-2 about 15.
+
+cts-2 built 271 leaf nets on the ungated clk tree and added 9,175 hold buffers (15 ps margin at SS and FF).
+Insertion delay at the clock pins, from ``reports/cts_clock.rpt``::
+
+    clock  corner   sinks       min       max      mean    spread
+    clk    ss       13141     358.4     512.2     416.3     153.8
+    clk    ff       13141     220.0     347.9     256.3     127.9
+    pclk   ss         441     152.6     162.6     155.7      10.1
+    pclk   ff         441      85.3      92.7      87.3       7.5
+
+groute-2 routed with no overflow on any layer (15.29% of the resources used, 848,467 um of wire). On its own
+parasitics, before repair, the worst setup slack at SS was -39.0 ps (TNS -2,186.8 ps) and the worst hold slack
+at FF -0.06 ps: the ideal-clock figure of groute-1 (+22.0 ps) had hidden about 60 ps. Repair resized 29 cells
+(25 of them to SLVT) and added three buffers, which left::
+
+    groute: after repair ss max wns 21.45 tns 0.00 ff min wns 0.71 tns 0.00
+
+Two other settings of the same stage were started on the cts-2 database and stopped: a 25 ps setup margin had not
+finished setup repair after 30 minutes, and a 25 ps hold margin found 11,325 endpoints to repair and had not
+finished after 30 minutes. Repair at this stage runs on one thread and routes each change again.

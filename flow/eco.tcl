@@ -1,0 +1,182 @@
+# ECO on the routed database: timing and slew repair on extracted parasitics, then the router's
+# leftover markers. Only new and resized cells move; the nets whose pins changed or moved, and
+# the nets at the markers, lose their wires and are routed again.
+source flow/load_corners.tcl
+
+read_db $build/8_route.odb
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+  error "8_route.odb has unrouted nets"
+}
+
+# Extracted parasitics of the routed layout, one set of rules for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete $build/8_1_eco_in.spef
+write_spef $build/8_1_eco_in.spef
+if {![file exists $build/8_1_eco_in.spef]} {
+  error "extraction gave no parasitics"
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/8_1_eco_in.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# The scan enable stays free, as in the earlier repairs, so that the shift paths keep their hold
+unset_case_analysis [get_ports scan_en]
+set_dont_use [get_lib_cells $dont_use_cells]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set reports $build/reports
+file mkdir $reports
+
+proc slack_summary {label} {
+  set line "eco: $label"
+  foreach {corner kind} {ss max ff min} {
+    set scene [sta::find_scene $corner]
+    append line [format " %s %s wns %.2f tns %.2f" $corner $kind \
+      [expr {[sta::worst_slack_scene $scene $kind] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e12}]]
+  }
+  puts $line
+  return $line
+}
+set before_line [slack_summary "routed"]
+utl::redirectFileBegin $reports/eco_before.rpt
+puts $before_line
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+# Nets at the router's markers, from its report: "srcs: net:NAME ..." lines
+set marker_nets {}
+set drc_report $reports/8_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "no router report $drc_report"
+}
+set stream [open $drc_report]
+foreach line [split [read $stream] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni $marker_nets} {
+      lappend marker_nets $name
+    }
+  }
+}
+close $stream
+puts "eco: [llength $marker_nets] nets at router markers: $marker_nets"
+
+# Nothing to mend: the routed database passes through unchanged
+set ss_setup [sta::worst_slack_scene [sta::find_scene ss] max]
+set ff_hold [sta::worst_slack_scene [sta::find_scene ff] min]
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses slew misses"
+if {$ss_setup >= 0 && $ff_hold >= 0 && $slew_misses == 0 && ![llength $marker_nets]} {
+  puts "eco: timing met and no markers, database unchanged"
+  write_db $build/8_1_eco.odb
+  exit
+}
+
+# A net's pins, with each cell's master and place, so that a change to any of them shows
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [net_signature $net]
+  }
+  return $nets
+}
+
+# Free sites for repair: the decaps and fillers come out and go back after routing
+remove_fillers
+set nets_before [signal_nets $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+# Small margins: the flow's extraction equalled the sign-off command's on an earlier block, and each
+# repaired endpoint costs routing
+set setup_margin 5
+set hold_margin 3
+set slew_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Unchanged cells are locked while the new and resized ones are legalized
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+    continue
+  }
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $added cells added, $resized resized, [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}] removed"
+legalize eco
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed, and of the nets at the markers, are routed again
+set nets_after [signal_nets $block]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] ||
+                     [dict get $nets_before $name] ne [dict get $nets_after $name] ||
+                     $name in $marker_nets}]
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted nets destroyed"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route \
+  -droute_end_iter 16 \
+  -output_drc $reports/8_1_eco_drc.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+
+# Fill again, as in the route stage
+set fill_cells {}
+foreach flavor {L SL R} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/8_1_eco_antennas.rpt
+report_design_area
+write_db $build/8_1_eco.odb

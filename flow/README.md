@@ -3,7 +3,8 @@
 mctf is laid out as one flat ASAP7 block with eight SRAMs, timed at the SS corner. The flow is a set of plain
 Yosys and OpenROAD scripts, one per stage, and each stage leaves a checkpoint in the build folder. `make` runs
 it through detailed placement. The build folder is `build/mctf` unless `BUILD` says otherwise, and every tool
-uses `THREADS` threads (4 by default).
+uses `THREADS` threads (4 by default). Detailed routing and the ECO stage always take 12 (`ROUTE_THREADS`), since
+the router's result depends on its thread count and it runs alone.
 
 | Target | Script | Checkpoint |
 |---|---|---|
@@ -14,8 +15,9 @@ uses `THREADS` threads (4 by default).
 | `global_place` | `flow/global_place.tcl` | `4_global_place.odb` |
 | `place` | `flow/detail_place.tcl` | `5_place.odb`, reports and `runs/mctf_place.png` |
 | `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
-| `groute` | `flow/global_route.tcl` | `7_groute.odb` and the routed-estimate timing report |
-| `route` | `flow/detail_route.tcl` | `8_route.odb`, with fill and decaps |
+| `groute` | `flow/global_route.tcl` | `7_groute.odb`, repaired on global-route parasitics, with timing, slew and area reports |
+| `route` | `flow/detail_route.tcl` | `8_route.odb`, with fill and decaps, and the router's marker report |
+| `eco` | `flow/eco.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again |
 | `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF |
 | `gds` | `flow/gds.py` (KLayout) | `9_final.gds` |
 | `views` | `flow/views.tcl` | `views/`: LEF, Liberty at SS and FF, netlist, SPEF and SDC |
@@ -66,7 +68,9 @@ the channels. The rows are cut back 1.08 um from the SRAM sides and 0.54 um from
 channel keeps rows with taps.
 
 The keep-out is 20 x 20 um, centred 40% across and 55% up the core. It is a hard placement blockage with
-routing obstructions on M1 to M7, and the rows are cut where they cross it, so no tap or rail ends up inside.
+routing obstructions on M1 to M7, and the rows are cut 0.432 um (8 sites) short of its west and east edges, so
+no tap or rail ends up inside and no cell's pins sit against the obstructions. With rows up to the edge, the
+first routing run (route-1) kept three spacing markers there.
 The register file region lies south of the keep-out, is inclusive, and is sized for the u_regfile cells at
 50% density. At present it takes 13% of the core, against a limit of 20%. It stops 5.4 um short of the
 u_cb_win pins. OpenROAD's detailed placer treats every region as a fence, so before legalization the flow adds
@@ -112,8 +116,23 @@ cells added after routing can break spacing to its wires. The stage also removes
 that drove `scan_out` in the synthesized netlist. Stitching moved each port onto its chain's last net and left the
 old net with the port's name, which `write_verilog` then wrote as a second driver of the port.
 
-Detailed routing uses M2 to M7 and the router's default of 64 iterations at most. At about 250,000 instances with
-fill it needs 35 GB, so no other large job can run beside it on this machine.
+After global routing, `flow/global_route.tcl` times the design with propagated clocks at SS and FF and repairs
+on global-route parasitics: slew and capacitance with a 10% margin, setup with 10 ps and hold without margin,
+then legalizes and routes the changed nets again. route-1, repaired only at placement with 15 ps of hold margin,
+came out of extraction 29 ps worse in setup and 12.7 ps short of hold at FF. Repair at this stage runs on one
+thread and reroutes every change: with 25 ps of setup margin, or 25 ps of hold margin (11,325 endpoints), it had
+not finished after 30 minutes, so the hold margin is left to the ECO stage.
+
+Detailed routing uses M2 to M7 and stops after 17 passes (0 to 16). route-1 had its last three markers by
+the tenth pass and spent 54 more on them. At about 250,000 instances with fill it needs 35 GB or more, so no
+other large job can run beside it on this machine.
+
+`flow/eco.tcl` works on the routed database. It extracts the layout with OpenRCX, times it at SS and FF, and
+passes the database through unchanged when setup, hold and slew are met and the router left no marker.
+Otherwise it takes the fill out, repairs slew, setup (5 ps margin) and hold (3 ps) on the extracted
+parasitics, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose
+pins, cells or cell places changed, and every net that the router's report names at a marker, loses its wires;
+global routing is completed incrementally and the detailed router runs again, followed by the fill.
 
 `flow/final.tcl` writes the database and DEF before extraction, then the netlist with and without physical cells,
 the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The kit has one extraction corner, which serves
