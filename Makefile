@@ -73,10 +73,16 @@ $(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
 	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
 
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
-	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco.tcl flow/eco_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
 
-$(STAMPS)/final.sha: $(BUILD)/8_1_eco.odb FORCE
-	$(call content_stamp,$(BUILD)/8_1_eco.odb flow/final.tcl $(SETTINGS))
+# The final stage reads the routed database unless ECO=1. The ECO stage's router run on
+# 8_1_eco_placed.odb ends in a segmentation fault (runs/route.rst), so it is left out by default.
+ECO ?= 0
+FINAL_INPUT = $(if $(filter 1,$(ECO)),8_1_eco.odb,8_route.odb)
+export FINAL_INPUT
+
+$(STAMPS)/final.sha: $(BUILD)/$(FINAL_INPUT) FORCE
+	$(call content_stamp,$(BUILD)/$(FINAL_INPUT) flow/final.tcl $(SETTINGS),$(FINAL_INPUT))
 
 $(STAMPS)/final_timing.sha: $(BUILD)/9_final.spef FORCE
 	$(call content_stamp,$(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/final_timing.tcl constraints/func.sdc flow/settings.tcl)
@@ -122,7 +128,8 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 
 $(BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_1_eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/8_1_eco.log; exit 1; }
-	@grep -E '^eco:|Design area' $(BUILD)/8_1_eco.log
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_1_eco_route.log flow/eco_route.tcl > /dev/null || { tail -20 $(BUILD)/8_1_eco_route.log; exit 1; }
+	@grep -hE '^eco:|DRT-0199|Design area' $(BUILD)/8_1_eco.log $(BUILD)/8_1_eco_route.log | tail -8
 
 # final.tcl writes 9_final.odb, .def, .lef, .v, _logic.v and reports/9_final_cuts.rpt ahead of
 # the SPEF, so the SPEF stands for the whole set.

@@ -25,6 +25,9 @@ read_sdc $sdc_file
 # The scan enable stays free, as in the earlier repairs, so that the shift paths keep their hold
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells $dont_use_cells]
+# Wire estimates for the nets that repair creates or changes, as in the earlier stages
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set reports $build/reports
@@ -65,6 +68,8 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 puts "eco: [llength $marker_nets] nets at router markers: $marker_nets"
+# The report escapes brackets; names are compared without the escapes
+set marker_names [lmap name $marker_nets {string map {\\ {}} $name}]
 
 # Nothing to mend: the routed database passes through unchanged
 set ss_setup [sta::worst_slack_scene [sta::find_scene ss] max]
@@ -74,6 +79,7 @@ puts "eco: $slew_misses slew misses"
 if {$ss_setup >= 0 && $ff_hold >= 0 && $slew_misses == 0 && ![llength $marker_nets]} {
   puts "eco: timing met and no markers, database unchanged"
   write_db $build/8_1_eco.odb
+  close [open $build/8_1_eco_unchanged w]
   exit
 }
 
@@ -97,6 +103,8 @@ proc signal_nets {block} {
   }
   return $nets
 }
+
+file delete $build/8_1_eco_unchanged $build/8_1_eco_placed.odb
 
 # Free sites for repair: the decaps and fillers come out and go back after routing
 remove_fillers
@@ -144,39 +152,27 @@ foreach inst $locked {
 # Wires of every net whose pins changed, and of the nets at the markers, are routed again
 set nets_after [signal_nets $block]
 set rerouted 0
+set markers_found 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
+  if {[string map {\\ {}} $name] in $marker_names} {
+    incr markers_found
+  }
   set changed [expr {![dict exists $nets_before $name] ||
                      [dict get $nets_before $name] ne [dict get $nets_after $name] ||
-                     $name in $marker_nets}]
+                     [string map {\\ {}} $name] in $marker_names}]
   if {$changed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
 puts "eco: wires of $rerouted nets destroyed"
+if {$markers_found != [llength $marker_names]} {
+  error "$markers_found of the [llength $marker_names] marker nets found in the database"
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route \
-  -droute_end_iter 16 \
-  -output_drc $reports/8_1_eco_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
-}
-
-# Fill again, as in the route stage
-set fill_cells {}
-foreach flavor {L SL R} {
-  foreach size {10 6 4 2 1} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
-  }
-  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_antennas -report_file $reports/8_1_eco_antennas.rpt
-report_design_area
-write_db $build/8_1_eco.odb
+# Routing runs in a session of its own (flow/eco_route.tcl): with the extraction and both corners'
+# parasitics still loaded, the router's first pass went past 46 GB on this 48 GB machine.
+write_db $build/8_1_eco_placed.odb

@@ -1,9 +1,14 @@
 # Final database, DEF, netlists, abstract and parasitics of the routed block
 source flow/load.tcl
 
-read_db $build/8_1_eco.odb
+# 8_route.odb, or 8_1_eco.odb after the ECO stage (FINAL_INPUT, set by the Makefile)
+set final_input $::env(FINAL_INPUT)
+if {$final_input ni {8_route.odb 8_1_eco.odb}} {
+  error "FINAL_INPUT is $final_input"
+}
+read_db $build/$final_input
 if {![design_is_routed]} {
-  error "8_1_eco.odb has unrouted nets"
+  error "$final_input has unrouted nets"
 }
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
