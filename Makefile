@@ -250,7 +250,14 @@ test-reset-xsim:
 # Whole sign-off of the final layout, then the project's own checks of what the command does not measure.
 # Every step runs and its verdict is counted at the end, so one miss does not hide the others.
 SIGNOFF_THREADS ?= 8
-.PHONY: signoff signoff-run signoff-checks
+.PHONY: signoff signoff-run signoff-checks layout-picture
+
+# Picture of the routed block: outline, keep-out, SRAMs and the signal layers M2 to M7 (KLayout, a few minutes)
+ROUTED_LAYERS = OUTLINE PLACEMENT_BLK M2 M3 M4 M5 M6 M7
+layout-picture: $(BUILD)/9_final.def
+	klayout -zz -rd def_file=$(BUILD)/9_final.def -rd png_file=runs/mctf_route.png -rd width=1600 \
+	  -rd layers="$(ROUTED_LAYERS)" \
+	  -rd lefs="$$(tclsh flow/lef_list.tcl)" -r flow/layout_image.py
 
 signoff-run: $(BUILD)/9_final.gds views
 	signoff run signoff/mctf.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log

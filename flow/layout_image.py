@@ -10,15 +10,18 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# Cell outlines, blockages, the region, pins and the M7 straps only
-shown = {"OUTLINE", "PLACEMENT_BLK", "M1.BLK", "REGIONS", "M4.PIN", "M5.PIN", "M7"}
+# Cell outlines, blockages, the region, pins and the M7 straps, unless the caller names the layers
+try:
+    shown = set(layers.split())
+except NameError:
+    shown = {"OUTLINE", "PLACEMENT_BLK", "M1.BLK", "REGIONS", "M4.PIN", "M5.PIN", "M7"}
 layout = view.cellview(0).layout()
-layers = view.begin_layers()
-while not layers.at_end():
-    node = layers.current()
+nodes = view.begin_layers()
+while not nodes.at_end():
+    node = nodes.current()
     index = node.layer_index()
     node.visible = index >= 0 and layout.get_info(index).name in shown
-    layers.next()
+    nodes.next()
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
