@@ -18,6 +18,7 @@ route-1   detailed route       98,463      -22.6     -212.3    -12.7 0         3
 place-3   detailed placement   98,463      +33.6     0         none  not run   none  23,281       runs.rst (second pass)
 cts-2     clock tree           98,463      +12.5     0         +13.2 not run   none  24,495       runs.rst (second pass)
 groute-2  global route         98,463      +21.5     0         +0.7  0         none  24,495       runs.rst (second pass)
+route-2   detailed route       98,463      -7.2      -12.6     -9.5  0         3     24,494       route.rst
 ========  ===================  ==========  ========  ========  ====  ========  ====  ===========  =================================
 
 \* ``flow/global_route.tcl`` reads the SDC without ``::clock_tree_built``, so groute-1 was timed with ideal clocks and
@@ -82,3 +83,26 @@ at FF -0.06 ps: the ideal-clock figure of groute-1 (+22.0 ps) had hidden about 6
 Two other settings of the same stage were started on the cts-2 database and stopped: a 25 ps setup margin had not
 finished setup repair after 30 minutes, and a 25 ps hold margin found 11,325 endpoints to repair and had not
 finished after 30 minutes. Repair at this stage runs on one thread and routes each change again.
+
+route-2 is recorded in ``route.rst``, with the ECO stage's attempt and the final stage. Its slack figures in the
+table are the sign-off command's (SS setup, FF hold), which equal the flow's own extracted timing.
+
+Whole sign-off run on route-2
+-----------------------------
+
+``signoff run signoff/mctf.toml -j 8 --record --out build/signoff/mctf`` on the final database, GDS and netlist
+of route-2, made by commit ``485a6dd``, took 29 minutes. Verdict lines and failing items are in
+``reports/signoff-route-2.txt``, the worst setup and hold paths in ``reports/signoff-route-2-worst-paths.txt``, and
+the recorded figures in ``signoff.csv``::
+
+    SIGNOFF FAIL mctf (not signed off): 24 passed; failed: routing, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passing, among others: drc (0 violations from the kit's deck), lvs, grid, ir (0.79% on VDD, 0.83% on VSS), power
+(60.9 mW at TT on the workload run), equiv, rtl (20 of 42,269 compare points by 20,000 random cycles), structure,
+crossings, gatesim (24 of 24), bench, coverage and mutants. The four failing checks and their figures are listed
+in ``signoff/pending``; this run was made before those rows were written.
+
+The project checks were run on the same layout: ``make check-floorplan``, ``check-vt-share-final`` (14.6% SLVT),
+``check-clock-tree``, ``scan-shift`` (nine chains) and ``reset-xsim`` pass; ``check-sram-power`` fails on
+u_cb_win at 2.998 mW against 3.0 mW.
