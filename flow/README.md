@@ -17,8 +17,8 @@ the router's result depends on its thread count and it runs alone.
 | `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
 | `groute` | `flow/global_route.tcl` | `7_groute.odb`, repaired on global-route parasitics, with timing, slew and area reports |
 | `route` | `flow/detail_route.tcl` | `8_route.odb`, with fill and decaps, and the router's marker report |
-| `eco` | `flow/eco.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again |
-| `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF |
+| `eco` | `flow/eco.tcl`, `flow/eco_route.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again (open: the router crashes) |
+| `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF, from `8_route.odb` (from `8_1_eco.odb` with `ECO=1`) |
 | `gds` | `flow/gds.py` (KLayout) | `9_final.gds` |
 | `views` | `flow/views.tcl` | `views/`: LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | none |
@@ -132,7 +132,10 @@ passes the database through unchanged when setup, hold and slew are met and the 
 Otherwise it takes the fill out, repairs slew, setup (5 ps margin) and hold (3 ps) on the extracted
 parasitics, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose
 pins, cells or cell places changed, and every net that the router's report names at a marker, loses its wires;
-global routing is completed incrementally and the detailed router runs again, followed by the fill.
+global routing is completed incrementally and the database is written as `8_1_eco_placed.odb`. `flow/eco_route.tcl`
+routes it in a session of its own, since with the extraction and both corners loaded the router's first pass went
+past 46 GB, and then fills it again. On route-2 that router run ended in a segmentation fault, so the ECO stage is
+open and the final stage reads `8_route.odb` unless `make ... ECO=1` is given.
 
 `flow/final.tcl` writes the database and DEF before extraction, then the netlist with and without physical cells,
 the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The kit has one extraction corner, which serves
