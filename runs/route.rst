@@ -131,8 +131,19 @@ with nothing in its log (the stage sends the tool's standard output to /dev/null
 last full buffer). On the guess that memory had run out, the stage was split: ``flow/eco.tcl`` now writes
 ``8_1_eco_placed.odb`` (the repair gave the same figures and the same 73 cells again), and ``flow/eco_route.tcl``
 routes it in a session of its own. That session ended in its first pass too, at about 39 GB, and make printed
-``Segmentation fault``. The cause is not known; it was not run again with its output kept. The ECO stage is
-therefore open, and the final stage reads ``8_route.odb`` unless ``make ECO=1`` is given.
+``Segmentation fault``. ``flow/eco_route.tcl`` was then run once more by hand on the same
+``8_1_eco_placed.odb``, with its output kept. Pin access passed, and the first pass printed::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 0 violations.
+    Completing 30% with 1378303 violations.
+    elapsed time = 00:04:44, memory = 39226.87 (MB).
+
+A first pass of a whole new route of this design ended with 34,842, so the router appears to route far more than the
+75 nets without wires, against the wires that the other nets keep. That run was stopped there, to leave the memory
+to other work. The cause is still open; the next try is the one that the tool notes give for an ECO that stalls:
+destroy every signal wire, keep the global-route guides, and route the whole block again (about 1.5 hours here).
+The ECO stage is therefore open, and the final stage reads ``8_route.odb`` unless ``make ECO=1`` is given.
 
 Final stage on route-2
 ----------------------
