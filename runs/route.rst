@@ -141,7 +141,8 @@ routes it in a session of its own. That session ended in its first pass too, at 
 
 A first pass of a whole new route of this design ended with 34,842, so the router appears to route far more than the
 75 nets without wires, against the wires that the other nets keep. That run was stopped there, to leave the memory
-to other work. The cause is still open; the next try is the one that the tool notes give for an ECO that stalls:
+to other work. The cause is still open; the next try is the one that ``signoff help closing`` (section "asap7, at
+20,000 cells and more") gives for an ECO whose router stops:
 destroy every signal wire, keep the global-route guides, and route the whole block again (about 1.5 hours here).
 The ECO stage is therefore open, and the final stage reads ``8_route.odb`` unless ``make ECO=1`` is given.
 
