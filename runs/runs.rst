@@ -101,7 +101,9 @@ the recorded figures in ``signoff.csv``::
 Passing, among others: drc (0 violations from the kit's deck), lvs, grid, ir (0.79% on VDD, 0.83% on VSS), power
 (60.9 mW at TT on the workload run), equiv, rtl (20 of 42,269 compare points by 20,000 random cycles), structure,
 crossings, gatesim (24 of 24), bench, coverage and mutants. The four failing checks and their figures are listed
-in ``signoff/pending``; this run was made before those rows were written.
+in ``signoff/pending``; this run was made before those rows were written. A later run of
+``signoff run signoff/mctf.toml --only slack,electrical,clocks`` on the same layout reported each of the three as
+OPEN (all that failed is on the pending list); routing's rows were not run again.
 
 The project checks were run on the same layout: ``make check-floorplan``, ``check-vt-share-final`` (14.6% SLVT),
 ``check-clock-tree``, ``scan-shift`` (nine chains) and ``reset-xsim`` pass; ``check-sram-power`` fails on
