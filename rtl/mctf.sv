@@ -121,7 +121,8 @@ module mctf #(
   logic              rf_wr_en;
   logic [3:0]        rf_wr_row;
   logic [127:0]      rf_wr_data;
-  logic [4:0][3:0]   rf_rd_row;
+  logic [4:0]        rf_rd_load;
+  logic [4:0][3:0]   rf_rd_next_row;
   logic [4:0][127:0] rf_rd_data;
   logic              search_start;
   logic [2:0]        search_base;
@@ -129,53 +130,59 @@ module mctf #(
   logic [3:0][5:0]   engine_vx;
   logic [3:0][4:0]   engine_vy;
   logic [3:0][15:0]  engine_sad;
-  logic [3:0][3:0]   engine_rf_row;
+  logic [3:0]        engine_rf_load;
+  logic [3:0][3:0]   engine_rf_next_row;
   logic [3:0]        engine_win_rd;
   logic [3:0][7:0]   engine_win_addr;
   logic              noise_done;
   logic [15:0]       noise;
-  logic [3:0]        noise_rf_row;
+  logic              noise_rf_load;
+  logic [3:0]        noise_rf_next_row;
   logic [3:0][127:0] luma_rdata;
 
-  assign rf_rd_row = {noise_rf_row, engine_rf_row};
+  assign rf_rd_load = {noise_rf_load, engine_rf_load};
+  assign rf_rd_next_row = {noise_rf_next_row, engine_rf_next_row};
 
   mctf_regfile u_regfile (
-    .clk    (clk),
-    .rst_n  (rst_sync_n),
-    .scan_en(scan_en),
-    .wr_en  (rf_wr_en),
-    .wr_row (rf_wr_row),
-    .wr_data(rf_wr_data),
-    .rd_row (rf_rd_row),
-    .rd_data(rf_rd_data)
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
+    .wr_en      (rf_wr_en),
+    .wr_row     (rf_wr_row),
+    .wr_data    (rf_wr_data),
+    .rd_load    (rf_rd_load),
+    .rd_next_row(rf_rd_next_row),
+    .rd_data    (rf_rd_data)
   );
 
   mctf_sad_engine u_engine [3:0] (
-    .clk      (clk),
-    .rst_n    (rst_sync_n),
-    .scan_en  (scan_en),
-    .start    (search_start),
-    .base_slot(search_base),
-    .done     (engine_done),
-    .best_vx  (engine_vx),
-    .best_vy  (engine_vy),
-    .best_sad (engine_sad),
-    .rf_row   (engine_rf_row),
-    .rf_data  (rf_rd_data[3:0]),
-    .win_rd   (engine_win_rd),
-    .win_addr (engine_win_addr),
-    .win_rdata(luma_rdata)
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
+    .start      (search_start),
+    .base_slot  (search_base),
+    .done       (engine_done),
+    .best_vx    (engine_vx),
+    .best_vy    (engine_vy),
+    .best_sad   (engine_sad),
+    .rf_load    (engine_rf_load),
+    .rf_next_row(engine_rf_next_row),
+    .rf_data    (rf_rd_data[3:0]),
+    .win_rd     (engine_win_rd),
+    .win_addr   (engine_win_addr),
+    .win_rdata  (luma_rdata)
   );
 
   mctf_noise_est u_noise (
-    .clk    (clk),
-    .rst_n  (rst_sync_n),
-    .scan_en(scan_en),
-    .start  (search_start),
-    .done   (noise_done),
-    .noise  (noise),
-    .rf_row (noise_rf_row),
-    .rf_data(rf_rd_data[4])
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
+    .start      (search_start),
+    .done       (noise_done),
+    .noise      (noise),
+    .rf_load    (noise_rf_load),
+    .rf_next_row(noise_rf_next_row),
+    .rf_data    (rf_rd_data[4])
   );
 
   // Filter stage

@@ -149,10 +149,11 @@ module mctf_apb (
   end
 
   // Commit request
+  // A core reset keeps the request, so the core copies the shadow values once it leaves reset.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
-    end else if (!core_running || ack_seen) begin
+    end else if (ack_seen) begin
       request <= 1'b0;
     end else if (write && select_commit && pwdata[0]) begin
       request <= 1'b1;
@@ -161,6 +162,7 @@ module mctf_apb (
 
   // Core side
   logic request_seen;
+  logic core_ready;
   logic take;
 
   mctf_sync u_sync_request (
@@ -169,14 +171,21 @@ module mctf_apb (
     .q  (request_seen)
   );
 
-  assign take = rst_n && request_seen && !ack && commit_allow;
-
+  // The copy waits for a registered rst_n. The reset asserts between edges, and gated directly it could
+  // reach the enables of some active registers before an edge and miss others, leaving a partial copy.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    core_ready <= rst_n;
+  end
+
+  assign take = core_ready && request_seen && !ack && commit_allow;
+
+  // Ack has no core reset. It rises only with a copy and falls only after the core has seen the request
+  // low, and the shadow registers unlock only after ack has fallen, so no copy can follow the unlock.
+  // Clearing ack in reset could unlock them while request_seen is still high.
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
       ack <= 1'b0;
-    end else if (!request_seen) begin
-      ack <= 1'b0;
-    end else if (commit_allow) begin
+    end else if (take) begin
       ack <= 1'b1;
     end
   end

@@ -9,13 +9,15 @@ module mctf_noise_est (
   input  logic         start,
   output logic         done,
   output logic [15:0]  noise,
-  output logic [3:0]   rf_row,
+  output logic         rf_load,
+  output logic [3:0]   rf_next_row,
   input  logic [127:0] rf_data
 );
 
-  logic gclk;
-  logic busy;
-  logic reading;
+  logic       gclk;
+  logic       busy;
+  logic       reading;
+  logic [3:0] rf_row;
 
   // Unit clock gate
   mctf_clock_gate u_gate (
@@ -43,11 +45,13 @@ module mctf_noise_est (
     end
   end
 
+  // Row counter, mirrored by the register-file select
+  assign rf_load = (start && !busy) || reading;
+  assign rf_next_row = (start && !busy) ? 4'd0 : rf_row + 4'd1;
+
   always_ff @(posedge gclk) begin
-    if (start && !busy) begin
-      rf_row <= 4'd0;
-    end else if (reading) begin
-      rf_row <= rf_row + 4'd1;
+    if (rf_load) begin
+      rf_row <= rf_next_row;
     end
   end
 

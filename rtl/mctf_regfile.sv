@@ -6,7 +6,8 @@ module mctf_regfile (
   input  logic                  wr_en,
   input  logic [3:0]            wr_row,
   input  logic [127:0]          wr_data,
-  input  logic [4:0][3:0]       rd_row,
+  input  logic [4:0]            rd_load,
+  input  logic [4:0][3:0]       rd_next_row,
   output logic [4:0][127:0]     rd_data
 );
 
@@ -35,8 +36,33 @@ module mctf_regfile (
   end
 
   // Read ports
+  // Each reader hands over its row a cycle ahead. We register the select one-hot and once per 32-bit
+  // slice, so that no select flop drives more than one slice of the mux. Keep goes on the always_ff
+  // because Yosys merges equal flops and respects keep only on the flop itself, not on its signal.
   for (genvar p = 0; p < 5; p++) begin : g_port
-    assign rd_data[p] = rows[rd_row[p]];
+    logic [15:0] next_select;
+
+    assign next_select = 16'd1 << rd_next_row[p];
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic [15:0] select;
+      logic [31:0] data;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (rd_load[p]) begin
+          select <= next_select;
+        end
+      end
+
+      always_comb begin
+        data = 32'd0;
+        for (int i = 0; i < 16; i++) begin
+          data |= rows[i][32 * s +: 32] & {32{select[i]}};
+        end
+      end
+
+      assign rd_data[p][32 * s +: 32] = data;
+    end
   end
 
 endmodule

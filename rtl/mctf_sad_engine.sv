@@ -13,7 +13,8 @@ module mctf_sad_engine (
   output logic signed [5:0] best_vx,
   output logic signed [4:0] best_vy,
   output logic [15:0]       best_sad,
-  output logic [3:0]        rf_row,
+  output logic              rf_load,
+  output logic [3:0]        rf_next_row,
   input  logic [127:0]      rf_data,
   output logic              win_rd,
   output logic [7:0]        win_addr,
@@ -29,13 +30,16 @@ module mctf_sad_engine (
   } state_t;
 
   state_t state;
+  logic   clock_enable;
   logic   gclk;
   logic   coarse_done;
 
   // Unit clock gate
+  assign clock_enable = start || state != IDLE || !rst_n;
+
   mctf_clock_gate u_gate (
     .clk     (clk),
-    .en      (start || state != IDLE || !rst_n),
+    .en      (clock_enable),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -200,19 +204,19 @@ module mctf_sad_engine (
 
   // Center row for the next cycle
   // A coarse step uses center row 2i. A refinement group pairs window row w with center row w - ey - 1.
+  // The register file loads the row whenever our clock runs.
   logic [1:0] next_fine_ey;
 
   always_comb begin
     next_fine_ey = fine_ey_low(next_row_index) + next_slot[2:1];
-  end
-
-  always_ff @(posedge gclk) begin
     if (next_state == FINE) begin
-      rf_row <= 4'(next_row_index - 5'(next_fine_ey) - 5'd1);
+      rf_next_row = 4'(next_row_index - 5'(next_fine_ey) - 5'd1);
     end else begin
-      rf_row <= {next_row_index[2:0], 1'b0};
+      rf_next_row = {next_row_index[2:0], 1'b0};
     end
   end
+
+  assign rf_load = clock_enable;
 
   // Window fetch
   // Slots 0..2 of every coarse step and refinement row read the three strips of the next row.
