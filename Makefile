@@ -73,11 +73,10 @@ $(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
 	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
 
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
-	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco.tcl flow/eco_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
 
-# The final stage reads the routed database unless ECO=1. The ECO stage's router run on
-# 8_1_eco_placed.odb ends in a segmentation fault (runs/route.rst), so it is left out by default.
-ECO ?= 0
+# The final stage reads the ECO database; ECO=0 takes the routed database as it is
+ECO ?= 1
 FINAL_INPUT = $(if $(filter 1,$(ECO)),8_1_eco.odb,8_route.odb)
 export FINAL_INPUT
 
@@ -99,49 +98,50 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	python3 flow/cell_count.py $(BUILD)/1_synth_named.v mctf | tee $(BUILD)/1_synth_units.rpt
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	$(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 
 $(BUILD)/2_scan.odb: $(STAMPS)/scan.sha
-	$(OPENROAD) -log $(BUILD)/2_scan.log flow/scan_replace.tcl > /dev/null || { tail -20 $(BUILD)/2_scan.log; exit 1; }
+	$(OPENROAD) flow/scan_replace.tcl > $(BUILD)/2_scan.log 2>&1 || { tail -20 $(BUILD)/2_scan.log; exit 1; }
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
-	$(OPENROAD) -log $(BUILD)/3_pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(BUILD)/3_pdn.log; exit 1; }
+	$(OPENROAD) flow/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || { tail -20 $(BUILD)/3_pdn.log; exit 1; }
 
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place.sha
-	$(OPENROAD) -log $(BUILD)/4_global_place.log flow/global_place.tcl > /dev/null || { grep -E '^FAIL|ERROR' $(BUILD)/4_global_place.log; exit 1; }
+	$(OPENROAD) flow/global_place.tcl > $(BUILD)/4_global_place.log 2>&1 || { grep -E '^FAIL|ERROR' $(BUILD)/4_global_place.log; exit 1; }
 
 $(BUILD)/5_place.odb: $(STAMPS)/place.sha
-	$(OPENROAD) -log $(BUILD)/5_place.log flow/detail_place.tcl > /dev/null || { tail -20 $(BUILD)/5_place.log; exit 1; }
+	$(OPENROAD) flow/detail_place.tcl > $(BUILD)/5_place.log 2>&1 || { tail -20 $(BUILD)/5_place.log; exit 1; }
 	@grep -E '^(tns|wns)|^Design area' $(BUILD)/5_place.log
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
-	$(OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/6_cts.log; exit 1; }
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
 	@grep -E '^(tns|wns|cts:)|^Design area' $(BUILD)/6_cts.log
 
 $(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
-	$(OPENROAD) -log $(BUILD)/7_groute.log flow/global_route.tcl > /dev/null || { tail -20 $(BUILD)/7_groute.log; exit 1; }
+	$(OPENROAD) flow/global_route.tcl > $(BUILD)/7_groute.log 2>&1 || { tail -20 $(BUILD)/7_groute.log; exit 1; }
 	@grep -E '^groute:|GRT-0018' $(BUILD)/7_groute.log
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.sha
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_route.log flow/detail_route.tcl > /dev/null || { tail -20 $(BUILD)/8_route.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl > $(BUILD)/8_route.log 2>&1 || { tail -20 $(BUILD)/8_route.log; exit 1; }
 	@grep -E 'DRT-0198|Design area|violations' $(BUILD)/8_route.log | tail -5
 
 $(BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_1_eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/8_1_eco.log; exit 1; }
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/8_1_eco_route.log flow/eco_route.tcl > /dev/null || { tail -20 $(BUILD)/8_1_eco_route.log; exit 1; }
+	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/8_1_eco_extract.log 2>&1 || { tail -20 $(BUILD)/8_1_eco_extract.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/8_1_eco.log 2>&1 || { tail -20 $(BUILD)/8_1_eco.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl > $(BUILD)/8_1_eco_route.log 2>&1 || { tail -20 $(BUILD)/8_1_eco_route.log; exit 1; }
 	@grep -hE '^eco:|DRT-0199|Design area' $(BUILD)/8_1_eco.log $(BUILD)/8_1_eco_route.log | tail -8
 
 # final.tcl writes 9_final.odb, .def, .lef, .v, _logic.v and reports/9_final_cuts.rpt ahead of
 # the SPEF, so the SPEF stands for the whole set.
 $(BUILD)/9_final.spef: $(STAMPS)/final.sha
-	$(OPENROAD) -log $(BUILD)/9_final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/9_final.log; exit 1; }
+	$(OPENROAD) flow/final.tcl > $(BUILD)/9_final.log 2>&1 || { tail -20 $(BUILD)/9_final.log; exit 1; }
 	@grep -E 'RCX-0(040|107)' $(BUILD)/9_final.log
 
 $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.spef
 	@test -f $@
 
 $(BUILD)/reports/9_final_%.rpt: $(STAMPS)/final_timing.sha
-	CORNER=$* $(OPENROAD) -log $(BUILD)/9_final_$*.log flow/final_timing.tcl > /dev/null || { tail -20 $(BUILD)/9_final_$*.log; exit 1; }
+	CORNER=$* $(OPENROAD) flow/final_timing.tcl > $(BUILD)/9_final_$*.log 2>&1 || { tail -20 $(BUILD)/9_final_$*.log; exit 1; }
 	@grep -E '^(worst|tns) ' $(BUILD)/9_final_$*.log
 
 $(BUILD)/9_final.gds: $(STAMPS)/gds.sha
@@ -149,7 +149,7 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds.sha
 	@cat $(BUILD)/reports/9_final_gds.rpt
 
 $(BUILD)/views/mctf_%.lib: $(STAMPS)/views.sha
-	CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+	CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }
 
 $(BUILD)/views/mctf.lef: $(BUILD)/9_final.spef
 	@mkdir -p $(@D)
@@ -168,6 +168,20 @@ $(BUILD)/views/mctf.spef: $(BUILD)/9_final.spef
 $(BUILD)/views/mctf.sdc: $(BUILD)/reports/9_final_ss.rpt
 	@mkdir -p $(@D)
 	cp $(BUILD)/9_final_ss.sdc $@
+
+.PHONY: check-views test-views
+
+# Hand-off views against the final layout: the LEF against the die and the pin settings, and each Liberty
+# model's port slack against flat timing at its corner (four sessions, 4 threads, about 3 minutes)
+check-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib)
+	WORK=$(BUILD)/check_views LAYOUT_DB=$(BUILD)/9_final.odb SPEF=$(BUILD)/9_final.spef VIEWS=$(BUILD)/views \
+	  $(OPENROAD) scripts/check_views.tcl > $(BUILD)/check_views.log 2>&1 \
+	  || { grep -E '^FAIL|worst slack|Error' $(BUILD)/check_views.log; exit 1; }
+	@grep -E 'worst slack|^check_views' $(BUILD)/check_views.log
+
+# Failing case: the views with a taller LEF, a pin on the wrong edge and a slower SS clock-to-output arc (about 3 minutes)
+test-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib)
+	bash tests/cases/views/run.sh $(BUILD)
 
 # Checks
 CHECK_FLOORPLAN = PLACED_DB=$(BUILD)/5_place.odb FLOORPLAN_DB=$(BUILD)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl

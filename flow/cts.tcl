@@ -61,6 +61,88 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $leaves] leaf nets on the ungated clk tree"
 
+# Registers on branch nets
+# The builder can leave a register on a net that also drives the next level of buffers. Such
+# a net spans the branch, so the register sees its slow edge (106 ps at TT on
+# u_filter.extract_center in route-2, against 60). Each one moves to the nearest leaf net below.
+proc is_register {inst} {
+  regexp {^(S?DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]
+}
+proc is_tree_buffer {inst} {
+  regexp {^(BUF|INV)x} [[$inst getMaster] getName]
+}
+proc leaf_nets_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set has_register 0
+    set children {}
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[is_tree_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend children [$out getNet]
+          }
+        }
+      } elseif {[is_register $inst]} {
+        set has_register 1
+      }
+    }
+    if {$has_register && ![llength $children] && $current ne $net} {
+      lappend found $current
+    }
+    lappend pending {*}$children
+  }
+  return $found
+}
+proc driver_center {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set box [[$term getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+set moved 0
+foreach net [$block getNets] {
+  set registers {}
+  set buffers 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[is_tree_buffer $inst] && [string match clkbuf_* [$inst getName]]} {
+      incr buffers
+    } elseif {[is_register $inst]} {
+      lappend registers $term
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  set branch_leaves [leaf_nets_below $net]
+  if {![llength $branch_leaves]} continue
+  foreach term $registers {
+    lassign [[$term getInst] getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach leaf $branch_leaves {
+      lassign [driver_center $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $term disconnect
+    $term connect $best
+    incr moved
+    puts "cts: [[$term getInst] getName] from [$net getName] to [$best getName]"
+  }
+}
+puts "cts: $moved registers moved from branch nets to leaves"
+
 # SRAM clock pins back on the register tree
 foreach pin $sram_clock_pins {
   set box [$pin getBBox]
@@ -80,6 +162,42 @@ foreach pin $sram_clock_pins {
   puts "cts: [[$pin getInst] getName]/clk on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
 }
 
+# Useful skew for the register-file read selects
+# Each select copy loads the next row from its reader's logic, which is clocked on that reader's
+# gated branch. Those branches reach their registers about 90 ps after the ungated leaves that
+# clock the selects (groute-3: -62.6 ps before repair on u_engine[3] into a select), while the
+# read out of the selects had 330 ps to spare at placement. Two buffers on the selects' clock
+# pins, on every leaf that clocks them, move their edge later by about that much.
+set skew_cell BUFx2_ASAP7_75t_L
+set select_clock_pins [get_pins -quiet {u_regfile*select*/CLK}]
+if {[llength $select_clock_pins] != 320} {
+  error "found [llength $select_clock_pins] register-file select clock pins, expected 320"
+}
+set pins_by_net [dict create]
+foreach pin $select_clock_pins {
+  dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+set skew_index 0
+dict for {net_name pins} $pins_by_net {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+  set net [get_nets -of_objects [lindex $pins 0]]
+  foreach stage {a b} {
+    insert_buffer -buffer_cell $skew_cell -net $net -load_pins $pins -location $location \
+      -buffer_name select_skew_${stage}_$skew_index -net_name select_skew_${stage}_$skew_index
+    set net [get_nets -of_objects [lindex $pins 0]]
+  }
+  incr skew_index
+}
+puts "cts: [expr {2 * $skew_index}] skew buffers on [llength $select_clock_pins] select clock pins of $skew_index leaves"
+
 estimate_parasitics -placement
 repair_clock_nets
 legalize cts
@@ -91,7 +209,9 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 
 # Setup at SS, then hold at both corners
-repair_timing -setup -repair_tns 100
+# Setup gets 20 ps of margin on placement parasitics, where repair is quick, toward the 37 ps that
+# extraction took from the worst endpoints of route-2 after global routing.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 15
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]

@@ -9,13 +9,11 @@ if {![design_is_routed]} {
   error "8_route.odb has unrouted nets"
 }
 
-# Extracted parasitics of the routed layout, one set of rules for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file delete $build/8_1_eco_in.spef
-write_spef $build/8_1_eco_in.spef
+# Extracted parasitics from flow/eco_extract.tcl. Extraction runs in a session of its own because
+# it rewrites the routed wires in the database: routed again after an in-session extraction,
+# route-2's database reported 1,381,847 markers at 30% of the first pass, against 114 without.
 if {![file exists $build/8_1_eco_in.spef]} {
-  error "extraction gave no parasitics"
+  error "no extracted parasitics $build/8_1_eco_in.spef"
 }
 foreach corner {ss ff} {
   read_spef -corner $corner $build/8_1_eco_in.spef

@@ -12,15 +12,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $build/reports
 file mkdir $reports
 
-detailed_route \
-  -droute_end_iter 16 \
-  -output_drc $reports/8_1_eco_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
-}
-
-# Fill again, as in the route stage
+# Fill goes back before the router, as in the route stage. Routed without it, the database of
+# route-2's ECO reported 1,378,303 markers at 30% of the first pass, while the unchanged routed
+# database, fill in place, reported 114 there.
 set fill_cells {}
 foreach flavor {L SL R} {
   foreach size {10 6 4 2 1} {
@@ -29,6 +23,16 @@ foreach flavor {L SL R} {
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+detailed_route \
+  -output_drc $reports/8_1_eco_drc.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/8_1_eco_antennas.rpt

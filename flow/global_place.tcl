@@ -97,12 +97,15 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # routed globally with no overflow (21% of the tracks used, 37% on M3).
 global_placement -timing_driven -density $place_density
 
-# Scan chains by placement order: chains 0 to 7 on clk, chain 8 on pclk
-proc clock_root {iterm} {
+# Scan chains: chains 0 to 7 on clk, chain 8 on pclk. Neighbors on a chain share a clock
+# gate where they can, because a shift path between differently gated branches of the tree
+# needs hold buffers (cts-1 put 8,859 on the chains when they were stitched by position alone).
+proc clock_source {iterm} {
   set net [$iterm getNet]
+  set gate ""
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver NULL
     foreach term [$net getITerms] {
@@ -111,56 +114,93 @@ proc clock_root {iterm} {
       }
     }
     if {$driver eq "NULL"} {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     set through NULL
     foreach term [$inst getITerms] {
       if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
         set through $term
       }
     }
-    if {$through eq "NULL" || ![regexp {^(ICG|BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-      return ""
+    if {$through eq "NULL" || ![regexp {^(ICG|BUF|INV|CKINV|HB)} $master]} {
+      return {}
+    }
+    if {$gate eq "" && [string match ICG* $master]} {
+      set gate [$inst getName]
     }
     set net [$through getNet]
   }
-  return ""
+  return {}
 }
 
 set domains [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
-  set root [clock_root $clock]
+  lassign [clock_source $clock] root gate
   if {![dict exists $domains $root]} {
     error "scan: [$inst getName] is clocked from '$root', neither clk nor pclk"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $x $y $inst]
+  dict lappend domains $root [list $x $y $inst $gate]
 }
 
-# Each domain is cut into vertical strips of equal flop count, one chain a strip,
-# and each strip is walked in 5 um bands, alternating direction.
+# Flops are grouped by their clock gate. Ungated flops are grouped by vertical strip instead,
+# one strip a chain. The groups are taken strip by strip from west to east, alternately south
+# to north and back, and each group is walked in 5 um bands. The sequence is then cut into
+# chains of equal length.
 set band [expr {5 * $dbu}]
+set core [$block getCoreArea]
+set strip_width [expr {double([$core dx]) / 8}]
+proc band_walk {flops band} {
+  set ordered {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set level [expr {$y / $band}]
+    lappend ordered [list $level [expr {$level % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  lmap flop $ordered {lindex $flop 2}
+}
+
 set chain 0
 foreach {root count} {clk 8 pclk 1} {
-  set flops [lsort -integer -index 0 [dict get $domains $root]]
-  set total [llength $flops]
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set members [lrange $flops [expr {$strip * $total / $count}] [expr {($strip + 1) * $total / $count - 1}]]
-    set ordered {}
-    foreach flop $members {
-      lassign $flop x y inst
-      set level [expr {$y / $band}]
-      lappend ordered [list $level [expr {$level % 2 ? -$x : $x}] $inst]
+  set groups [dict create]
+  foreach flop [dict get $domains $root] {
+    lassign $flop x y inst gate
+    set strip [expr {min(7, max(0, int(($x - [$core xMin]) / $strip_width)))}]
+    set key [expr {$gate eq "" ? "free $strip" : $gate}]
+    dict lappend groups $key $flop
+  }
+  set units {}
+  dict for {key flops} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      incr sum_x [lindex $flop 0]
+      incr sum_y [lindex $flop 1]
     }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
+    set center_x [expr {$sum_x / [llength $flops]}]
+    set center_y [expr {$sum_y / [llength $flops]}]
+    set strip [expr {min(7, max(0, int(($center_x - [$core xMin]) / $strip_width)))}]
+    lappend units [list $strip [expr {$strip % 2 ? -$center_y : $center_y}] $key]
+  }
+  set units [lsort -integer -index 1 $units]
+  set units [lsort -integer -index 0 $units]
+  set sequence {}
+  foreach unit $units {
+    lappend sequence {*}[band_walk [dict get $groups [lindex $unit 2]] $band]
+  }
+  puts "scan: $root has [llength $sequence] flops in [llength $units] groups"
 
+  set total [llength $sequence]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $sequence [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach flop $ordered {
-      set inst [lindex $flop 2]
+    foreach inst $members {
       set input [$inst findITerm SI]
       $input disconnect
       $input connect $previous
@@ -169,7 +209,7 @@ foreach {root count} {clk 8 pclk 1} {
     set output [$block findBTerm "scan_out\[$chain\]"]
     $output disconnect
     $output connect $previous
-    puts "scan: chain $chain on $root, [llength $ordered] flops"
+    puts "scan: chain $chain on $root, [llength $members] flops"
     incr chain
   }
 }

@@ -33,16 +33,16 @@ proc slack_summary {label} {
 estimate_parasitics -global_routing
 slack_summary "before repair"
 
-# Margins. route-1, repaired at placement parasitics, came out of extraction 29 ps worse in setup
-# than the clock-tree stage had it, 12.7 ps short of hold at FF on 19 endpoints, and one 53-load
-# net in u_regfile missed the slew limit. Repair here runs on one thread and reroutes each change:
-# a setup margin of 25 ps had not finished after 30 minutes, while 10 ps took 3 and left +21 ps.
-# A hold margin of 25 ps put 11,325 endpoints under repair, which had not finished after 30
-# minutes either, so hold is repaired here without margin and again on extracted parasitics in
-# the ECO stage, where few endpoints remain.
-set setup_margin 10
-set hold_margin 0
-set slew_margin 10
+# Margins, from the shift between this stage's estimate and the extraction of route-2 over the
+# 500 endpoints with the least extracted slack: setup median -3.0 ps, 5th percentile -36.9 ps;
+# hold median -1.3 ps, 5th percentile -10.1 ps. Repair here runs on one thread and reroutes each
+# change (a setup margin of 25 ps had not finished after 30 minutes), so it takes the setup
+# shift only in part, the clock-tree stage repairs setup with 20 ps more, and the ECO stage
+# mends what extraction still shows. Slew came out of route-2 up to 20 ps (6%) over the 320 ps
+# limit with a 10% margin here, so the margin is 20%.
+set setup_margin 15
+set hold_margin 5
+set slew_margin 20
 
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

@@ -48,10 +48,13 @@ set target_utilization 0.54
 set core_aspect 1.2
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-# Core outline, frozen. Derived once with flow/size_core.tcl from the first synthesis of
-# the RTL: cells with scan flops, taps and the eight SRAMs at 54% of a 1.2:1 core.
-set core_width 228.096
-set core_height 190.080
+# Core outline, frozen. Derived with flow/size_core.tcl from the first synthesis of the RTL:
+# cells with scan flops, taps and the eight SRAMs at 54% of a 1.2:1 core (228.096 x 190.080).
+# The register-file read select that followed took 2% of the cell area away and left 52.9% at
+# the floorplan, so the core lost six sites and three rows. That is the smallest die that the
+# frozen outline allows (at least 44,900 um2, width over height 1.194 to 1.206) and gives 53.2%.
+set core_width 227.772
+set core_height 189.270
 set core_margin 2.16
 
 # Keep-out, centred 40% across and 55% up the core, blocked for placement and M1 to M7

@@ -179,6 +179,225 @@ dict for {side patterns} $pin_sides {
     "$count pins on the $side edge on their layer[expr {[llength $wrong] ? ", misplaced: [lrange $wrong 0 4]" : ""}]"
 }
 
+# Scan chains
+# Chains are traced through buffers and inverters only, which placement and hold repair may add.
+proc is_repeater {master} {
+  global repeaters
+  set name [$master getName]
+  if {![dict exists $repeaters $name]} {
+    set inputs 0
+    set outputs 0
+    set clocked 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      switch [$mterm getIoType] {
+        INPUT {incr inputs}
+        OUTPUT {incr outputs}
+      }
+      if {[$mterm getName] in {CLK SI}} {
+        set clocked 1
+      }
+    }
+    dict set repeaters $name [expr {$inputs == 1 && $outputs == 1 && !$clocked && [$master getType] eq "CORE"}]
+  }
+  dict get $repeaters $name
+}
+set repeaters {}
+
+# Scan inputs and scan outputs reached from a net
+proc scan_sinks {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      }
+    }
+  }
+  return $found
+}
+
+# The cell that drives a net, through buffers and inverters
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![is_repeater [$inst getMaster]]} {
+      return $inst
+    }
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# Clock port that reaches a CLK pin through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  global clock_ports
+  set net [$iterm getNet]
+  set visited {}
+  while {$net ne "NULL" && $net ni $visited} {
+    lappend visited $net
+    if {[dict exists $clock_ports $net]} {
+      set port [dict get $clock_ports $net]
+      foreach seen $visited {
+        dict set clock_ports $seen $port
+      }
+      return $port
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach seen $visited {
+          dict set clock_ports $seen [$bterm getName]
+        }
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set through NULL
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set through $term
+      }
+    }
+    if {$through eq "NULL"} break
+    set net [$through getNet]
+  }
+  return ""
+}
+set clock_ports {}
+
+set scan_flops {}
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {[regexp $sync_first_stage [$inst getName]]} {
+    lappend first_stages $inst
+  }
+  if {[$inst findITerm SI] ne "NULL"} {
+    dict set scan_flops $inst 0
+  }
+}
+set scanned_stages {}
+foreach inst $first_stages {
+  if {[dict exists $scan_flops $inst]} {
+    lappend scanned_stages [$inst getName]
+  }
+}
+verdict [expr {[llength $first_stages] > 0 && ![llength $scanned_stages]}] \
+  "[llength $first_stages] synchronizer first stages, none a scan flop[expr {[llength $scanned_stages] ? ", scanned: [join [lrange $scanned_stages 0 4] {, }]" : ""}]"
+
+set chain_clocks {clk clk clk clk clk clk clk clk pclk}
+set lengths {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set expected_clock [lindex $chain_clocks $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    verdict 0 "chain $chain has ports scan_in\[$chain\] and scan_out\[$chain\]"
+    continue
+  }
+
+  set problems {}
+  set length 0
+  set last NULL
+  set wrong_clock {}
+  set sinks [scan_sinks [$scan_in getNet]]
+  while {1} {
+    set flops [lsearch -all -inline -index 0 $sinks flop]
+    set ports [lsearch -all -inline -index 0 $sinks port]
+    if {[llength $flops] + [llength $ports] != 1} {
+      set from [expr {$last eq "NULL" ? "scan_in\[$chain\]" : [$last getName]}]
+      if {[llength $flops] + [llength $ports] == 0} {
+        lappend problems "cut after $from"
+      } else {
+        lappend problems "forks after $from"
+      }
+      break
+    }
+    if {[llength $ports]} {
+      set port [lindex $ports 0 1]
+      if {$port ne [$scan_out getName]} {
+        lappend problems "ends on $port"
+      }
+      break
+    }
+    set flop [lindex $flops 0 1]
+    if {[dict get $scan_flops $flop]} {
+      lappend problems "meets [$flop getName] a second time"
+      break
+    }
+    dict set scan_flops $flop [expr {$chain + 1}]
+    incr length
+    if {[clock_port [$flop findITerm CLK]] ne $expected_clock} {
+      lappend wrong_clock [$flop getName]
+    }
+    set last $flop
+    set sinks [scan_sinks [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $wrong_clock]} {
+    lappend problems "[llength $wrong_clock] flops not on $expected_clock, the first [lindex $wrong_clock 0]"
+  }
+  if {$last ne "NULL" && [lsearch -exact $first_stages $last] >= 0} {
+    lappend problems "last element [$last getName] is a synchronizer first stage"
+  }
+  set source [scan_source [$scan_out getNet]]
+  if {$source ne "NULL" && [lsearch -exact $first_stages $source] >= 0} {
+    lappend problems "scan_out\[$chain\] is driven from synchronizer first stage [$source getName]"
+  }
+  lappend lengths $length
+  verdict [expr {![llength $problems]}] \
+    "chain $chain on $expected_clock, $length flops from scan_in\[$chain\] to scan_out\[$chain\][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+}
+
+set orphans {}
+dict for {flop chain} $scan_flops {
+  if {!$chain} {
+    lappend orphans [$flop getName]
+  }
+}
+verdict [expr {![llength $orphans]}] \
+  "[dict size $scan_flops] scan flops, [llength $orphans] on no chain[expr {[llength $orphans] ? ", the first [join [lrange $orphans 0 2] {, }]" : ""}]"
+
+# The clk flops are dealt evenly to chains 0 to 7, so their lengths differ by one flop at most
+set core_lengths [lrange $lengths 0 7]
+verdict [expr {[llength $core_lengths] == 8 && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}] \
+  "clk chain lengths $core_lengths differ by at most one flop"
+
 # Routing layers
 set low [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set high [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]

@@ -85,6 +85,11 @@ puts $stream ""
 puts $stream {[power]}
 puts $stream {mode = "func"}
 puts $stream {workload = "test=workload"}
+# The SRAM views charge about 3.0 mW a macro at the workload, just short of 3 mW on a quiet one.
+# The specification's figures are added on top, so every macro carries at least its figure by
+# construction, at the cost of about 3 mW of pessimism a macro in the IR analysis.
+puts $stream {macro_mw.fakeram_256x128 = 3.0}
+puts $stream {macro_mw.fakeram_256x64 = 2.0}
 dict for {net crossings} $points {
   puts $stream "sources.$net = \["
   foreach point $crossings {
