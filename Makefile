@@ -221,7 +221,7 @@ test-clock-tree: $(BUILD)/6_cts.odb $(BUILD)/5_place.odb
 
 # SRAM power floors (R10) from signoff's power run; run `signoff run signoff/mctf.toml --only power` first
 check-sram-power:
-	python3 scripts/check_sram_power.py $(SIGNOFF_OUT)/power/instances.tsv
+	python3 scripts/check_sram_power.py $(SIGNOFF_OUT)/power/instances.tsv signoff/mctf.power.toml $(SIGNOFF_OUT)/report.json
 
 test-sram-power:
 	bash tests/cases/sram_power/run.sh $(BUILD)

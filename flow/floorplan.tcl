@@ -137,7 +137,8 @@ set east_gap [snap [expr {($core_x1 - $keepout_x1 - 5 * $macro_width) / 3}] $sit
 if {$west_gap < 2 * [lindex $macro_halo 0] || $east_gap < 2 * [lindex $macro_halo 0]} {
   error "floorplan: SRAM channels of $west_gap and $east_gap um leave no rows"
 }
-set north_y [expr {$core_y1 - $tall_height}]
+# The north row sits on the row grid, as low as the SRAM height needs, since place_macro snaps upward
+set north_y [expr {$core_y0 + $row_height * floor(($core_y1 - $tall_height - $core_y0) / $row_height + 1e-6)}]
 
 set x $core_x0
 put_macro {*}[lindex $south_row 0] $x $core_y0

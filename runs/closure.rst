@@ -51,3 +51,54 @@ from +10.8 to -9.5). The global-route stage now repairs setup with 15 ps of marg
 20%, the clock-tree stage repairs setup with 20 ps on placement parasitics, where repair is quick, and the ECO stage
 takes what extraction still shows. Eight slew pins at SS were over the limit after extraction, all on long nets
 from x1 flip-flops (``u_engine[1].center[79]``), up to 10 ps over.
+
+Register-file read and useful skew
+----------------------------------
+
+The select of each register-file read port is now registered one-hot, four copies a port, inside
+``mctf_regfile`` (commit ``476ed09``). At placement the read itself, from the select flops to the engines'
+``center`` registers, kept +329 to +454 ps (``scripts/regfile_read_slack.tcl`` on ``5_place.odb`` with the placement
+estimate)::
+
+    port 0   64 select flops  read   368.59 ps to u_engine[0].center[15]$_DFFE_PP_/D  select load   101.23 ps
+    port 2   64 select flops  read   328.99 ps to u_engine[2].center[82]$_DFFE_PP_/D  select load    22.14 ps
+    port 3   64 select flops  read   332.03 ps to u_engine[3].center[29]$_DFFE_PP_/D  select load    -8.68 ps
+
+The critical part moved to the load of the selects, from the engines' next-row logic. After the tree (cts-3a) it
+lost 90 ps of skew: the engines' registers hang on their gated branches and were clocked at about 483 ps at SS,
+the selects on ungated leaves at about 393 ps. groute-3a read -62.6 ps before repair and -11.5 ps after it, on
+``u_engine[3].row_index[0]`` into ``u_regfile/g_port[3].g_slice[2].select[15]``. ``flow/cts.tcl`` now puts two
+BUFx2 in front of the selects' clock pins on each of the 40 leaves that clock them, which delays their edge by
+about 60 ps and takes it from the read, which had 330 ps to spare.
+
+=====================================  ===========  ===========
+figure                                 groute-3a    groute-3b
+=====================================  ===========  ===========
+setup at SS before repair (ps)         -62.6        -4.2
+setup at SS after repair (ps)          -11.5        +14.5
+hold at FF after repair (ps)           +5.2         +6.1
+cells added by repair                  84           52
+=====================================  ===========  ===========
+
+Both were made on the core of the second pass (228.096 x 190.080 um) and stopped there, because the outline
+changed next.
+
+Outline
+-------
+
+The one-hot select took 2% of the cell area away (synthesis: 97,420 cells and 11,949 um2 against 98,463 and
+12,235), which left 52.94% utilization at the floorplan on the frozen core, outside the 54% +/- 1 that the
+floorplan check holds. The frozen outline allows a die of 44,900 to 45,182 um2 at 1.194 to 1.206 width over
+height, so the core lost six sites and three rows: 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2,
+1.199), 53.24% at the floorplan. A smaller die is not allowed, and this is as close to 54% as the outline gets. The
+north row of SRAMs is now placed on the row grid below the core's top edge, since ``place_macro`` snapped it 0.2 um
+over the edge on the first try.
+
+Scan chains and hold buffers
+----------------------------
+
+The chains are now stitched by clock gate: the flops of each gate form one group, the ungated flops one group per
+vertical strip, and the groups are taken strip by strip, so neighbors on a chain share a branch of the tree
+where they can. On the clock tree of the same netlist and core (cts-3a against cts-2 of the second pass, which had
+the older RTL and 1.6% fewer flops), hold repair at 15 ps of margin found 4,665 endpoints under it instead of 5,919
+and inserted 5,684 buffers instead of 6,784.
