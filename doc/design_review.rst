@@ -83,14 +83,16 @@ First review
      - The fakeram views already charge about 3.0 mW a macro, so adding 3 mW and 2 mW through the sign-off settings
        would count the macros twice.
      - medium
-     - The IR run uses the views' own power, and the limits carry no added macro power.
-     - first sign-off run with power and IR, and a project script that checks each macro's power in the report
+     - The IR run first used the views' own power. That left u_cb_win at 2.998 mW on a quiet workload, so the power
+       configuration now adds the 3 mW and 2 mW on top of the views' power. Each macro is charged its figure by
+       construction, and the IR analysis carries about 22 mW more than the specification asks, which is pessimistic.
+     - first sign-off run with power and IR, and ``scripts/check_sram_power.py``, which adds the configured figures
+       to each macro's own power and checks that the sign-off report charged them
 
 Second review
 -------------
 
-The cases below were found later by reading the plan. Each held for the plan as it then stood, and each is fixed in
-the specification.
+The cases below were found later. Each held for the specification as it then stood, and each is fixed in it.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,14 @@ the specification.
      - medium
      - apb_pready is ANDed with the synchronized APB reset.
      - ``test=apb_reset``
+   * - S6
+     - A commit is pending and not yet copied when rst_n is asserted for the minimum of 8 clk cycles. The core leaves
+       reset while its synchronized request is still high, copies and acknowledges before the APB side has seen the
+       reset, and the new table is in effect. With a reset of 100 ns the APB side sees the reset first and drops
+       the request, and the old table stays. STATUS reads the same in both cases.
+     - medium
+     - A core reset clears neither the request nor the pending status. The core copies on the first clk edge of the
+       reset if the copy was due then, and otherwise at once after the reset, so every block after the reset uses
+       the new table whatever the length of the reset.
+     - ``test=core_reset`` (resets of 8 and 100 cycles during a commit, at 33 points of the handshake and while a
+       filter holds the copy back)

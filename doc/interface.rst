@@ -75,8 +75,14 @@ own TLAST. A block is therefore 232 beats, or 1,064 at a row start. TLAST is 1 o
 TUSER is read only on the first beat of a center unit.
 
 A block is complete when the last beat of its last unit is accepted. Only complete blocks are filtered, in the order
-they arrived. TREADY is low while the unit at the head has no free slot, and it is low on at least every other
-cycle during a center unit, whose beats each take two staging writes.
+they arrived.
+
+The port has a skid register and a holding register ahead of the staging and window memories, which keeps
+s_axis_tready off a long combinational path. While the unit at the head has no free staging or window slot, the port
+can still accept up to two beats into these registers, and it keeps them there until the slot is free. After those
+two beats TREADY is low until the slot is free. Every center beat that the port stores takes two staging writes, so
+TREADY is low in the cycle after each of them. Beats that the port drops after an input error or a core reset do not
+count, and during a gap in the DMA's beats TREADY can stay high.
 
 Input errors
 ~~~~~~~~~~~~
@@ -174,6 +180,20 @@ A commit never splits a block. Every block whose filter started before the copy 
 later block uses the new ones. APB never waits for the core, so a commit under long output backpressure simply stays
 pending, and shadow writes meanwhile fail at once with PSLVERR.
 
+A core reset does not cancel a commit. It clears neither the request nor STATUS.pending, and shadow writes stay
+refused until the handshake has ended. A commit that the core has not copied when rst_n is asserted is taken at one
+of two points:
+
+- on the first clk edge after rst_n is asserted, if the copy was due on that edge (the synchronized request was high
+  and the filter stage allowed a copy),
+- otherwise at once after the reset, when the filter stage is idle.
+
+No copy is made on a later edge of the reset. The first edge can still copy because the copy enable comes from a
+registered copy of the core reset, which gives every active register the same enable. In both cases every block
+after the reset uses the new values, whatever the length of the reset. The handshake runs on through the reset, so a
+commit that was copied before the reset or on its first edge can complete during it. STATUS then reads the commit
+done, and shadow writes are accepted, while the core is still in reset.
+
 Where requests meet
 -------------------
 
@@ -184,6 +204,9 @@ shadow write against a pending commit          the write is refused with PSLVERR
 COMMIT write against a pending commit          refused with PSLVERR
 commit against a block's weight step           the copy happens before the weight step of a block, never during it
 commit while the filter stage is idle          the copy happens at once
+commit pending against a core reset            the copy is made on the first clk edge of the reset if it was due
+                                               then, and otherwise at once after the reset. Every block after the
+                                               reset uses the new values, and the handshake may end during the reset
 APB access during a core reset                 registers and reads work; a COMMIT write of 1 is refused with PSLVERR
 APB access during an APB reset                 PREADY stays low until the APB logic has left reset
 window fill against search reads               the engine reads first; a strip is written only into a free slot,
@@ -210,8 +233,8 @@ reset. As on any AXI4-Stream or APB port, it must be read only with TVALID high 
 A core reset alone returns the core to idle and discards every block in it. A block in flight on m_axis or mv is cut
 off without TLAST or its last motion beat, and the next beat after the reset is the first beat of a new block. The
 input port restarts in the state that it takes after an input error, so it drops beats until a row-start center beat,
-and STATUS.input_error reads 0. The active registers keep their values. A commit that the core had already copied
-stays in effect. A pending request that it had not copied is dropped by the APB side when it sees the core in reset.
+and STATUS.input_error reads 0. The active registers keep their values, and a pending commit is not dropped (see
+Commit). STATUS shows it pending until its handshake has ended, which can happen during the reset or after it.
 
 An APB reset alone clears the commit request and the status synchronizers but not the shadow registers. The core
 runs on. A commit in flight is therefore taken completely or not at all, and an acknowledge in flight falls when the

@@ -25,9 +25,15 @@ module mctf_tb;
   // Trials of the input error sweep around the end of a filter
   localparam int ERROR_SWEEP = 10;
 
+  // Configurations a run may commit, one bit each in a version set
+  localparam int MAX_VERSIONS = 128;
+  typedef bit [MAX_VERSIONS-1:0] version_set_t;
+
   // Run settings
   string test_name = "workload";
   int seed = 1;
+  int filter_lanes = 1;
+  int reset_cycles = 8;
   real period_ns = 0.941;
   int clk_high_ps = 471;
   int clk_low_ps = 470;
@@ -196,8 +202,10 @@ module mctf_tb;
     int version_low;
     int version_high;
     result_t results [int];
-    int unsigned pixel_match;
-    int unsigned motion_match;
+    version_set_t pixel_match;
+    version_set_t motion_match;
+    int pinned_version = -1;
+    bit check_distinct = 1'b0;
     bit pixel_done;
     bit motion_done;
     int input_start_cycle = -1;
@@ -260,15 +268,18 @@ module mctf_tb;
     res = job.results[version];
   endfunction
 
-  function automatic int unsigned candidate_versions(block_job job);
-    int unsigned mask = 0;
-    for (int v = job.version_low; v <= job.version_high; v++)
+  // A test that knows which configuration a block must use pins it
+  function automatic version_set_t candidate_versions(block_job job);
+    version_set_t mask = '0;
+    int low = (job.pinned_version >= 0) ? job.pinned_version : job.version_low;
+    int high = (job.pinned_version >= 0) ? job.pinned_version : job.version_high;
+    for (int v = low; v <= high; v++)
       if (v >= version_floor)
         mask[v] = 1'b1;
     return mask;
   endfunction
 
-  function automatic int lowest_version(int unsigned mask);
+  function automatic int lowest_version(version_set_t mask);
     for (int v = 0; v < versions.size(); v++)
       if (mask[v])
         return v;
@@ -288,9 +299,85 @@ module mctf_tb;
   int blocks_accepted = 0;
   int blocks_discarded = 0;
 
+  // Slot accounting
+  // A block holds a staging slot from its last input beat until its filter ends, and window slots until then
+  // or until its row is closed. The ports show the end of a filter only as a bound, so each release is taken
+  // at the earliest cycle it could have happened: after a register-file load and search of 32 + 648 + 96
+  // cycles that follows the previous search, after the previous filter, after the output slot of the block
+  // two ahead has been sent, and after 384 / FILTER_LANES cycles of filtering. TREADY must be low whenever
+  // the head unit has no free slot even then.
+  localparam int STAGING_SLOTS = 3;
+  localparam int WINDOW_SLOTS = 7;
+  localparam int SEARCH_CYCLES_MIN = 776;
+  localparam int NEVER = 32'h3FFF_0000;
+  int filter_cycles_min = 384;
+
+  typedef struct {
+    int complete;
+    int row;
+    bit row_start;
+    int freed;
+  } held_block_t;
+
+  held_block_t held_blocks [$];
+  int row_closed [$];
+  int blocks_freed = 0;
+
+  function automatic int latest(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic void clear_slots();
+    held_blocks.delete();
+    row_closed.delete();
+    blocks_freed = 0;
+  endfunction
+
+  function automatic void close_row();
+    if (row_closed.size() > 0 && row_closed[row_closed.size() - 1] == NEVER)
+      row_closed[row_closed.size() - 1] = cycle;
+  endfunction
+
+  // Earliest cycle at which the filter of held block `last` can have ended
+  function automatic int filter_end_bound(int last);
+    int search_end = -NEVER;
+    int filter_end = -NEVER;
+    for (int n = 0; n <= last && n < held_blocks.size(); n++) begin
+      int slot_free = (n < 2) ? -NEVER : held_blocks[n - 2].freed;
+      search_end = latest(held_blocks[n].complete, search_end) + SEARCH_CYCLES_MIN;
+      filter_end = latest(latest(search_end, filter_end), slot_free) + filter_cycles_min;
+    end
+    return filter_end;
+  endfunction
+
+  // Fewest staging and window slots that can still be held in this cycle
+  function automatic void slots_held(output int staging, output int window);
+    int search_end = -NEVER;
+    int filter_end = -NEVER;
+    staging = 0;
+    window = 0;
+    for (int n = 0; n < held_blocks.size(); n++) begin
+      int slot_free = (n < 2) ? -NEVER : held_blocks[n - 2].freed;
+      int row = held_blocks[n].row;
+      bit last_of_row = (n == held_blocks.size() - 1) || held_blocks[n + 1].row != row;
+      bit released;
+      search_end = latest(held_blocks[n].complete, search_end) + SEARCH_CYCLES_MIN;
+      filter_end = latest(latest(search_end, filter_end), slot_free) + filter_cycles_min;
+      released = cycle >= filter_end;
+      window += held_blocks[n].row_start ? 5 : 1;
+      if (released)
+        window--;
+      else
+        staging++;
+      if (released && last_of_row && row_closed[row] <= cycle)
+        window -= 4;
+    end
+  endfunction
+
   function automatic void input_error(string reason);
     if (port_dest != 0 || port_beat != 0)
       blocks_discarded++;
+    close_row();
     expected_input_error = 1'b1;
     input_error_cycle = cycle;
     port_dropping = 1'b1;
@@ -306,6 +393,7 @@ module mctf_tb;
     job.pixel_done = 1'b0;
     job.motion_done = 1'b0;
     expected.push_back(job);
+    held_blocks.push_back('{cycle, row_closed.size() - 1, port_row_start, NEVER});
     blocks_accepted++;
   endfunction
 
@@ -324,6 +412,10 @@ module mctf_tb;
       port_row_start = beat.user;
       port_job = beat.job;
       port_strip = 0;
+      if (beat.user) begin
+        close_row();
+        row_closed.push_back(NEVER);
+      end
     end
 
     if (int'(beat.dest) != port_dest) begin
@@ -431,9 +523,60 @@ module mctf_tb;
   logic next_pixel_ready = 1'b0;
   logic next_motion_ready = 1'b0;
 
+  // TREADY against the slot accounting, in the state of the port before this edge
+  // The port may take two beats ahead of a free slot into its skid and holding registers. A smaller
+  // +input_registers describes a port without them and serves as a failing case.
+  int input_registers = 2;
+  int beats_ahead = 0;
+
+  function automatic void check_tready();
+    int staging;
+    int window;
+    bit needs_staging;
+    int strip = -1;
+    if (!checks_enabled || core_edges_since_release <= 2) begin
+      beats_ahead = 0;
+      return;
+    end
+    if (s_axis_tready && last_center_cycle == cycle - 1)
+      fail("s_axis_tready high in the cycle after a stored center beat");
+
+    // Unit at the head, which needs no slot while the port drops beats
+    if (port_dropping) begin
+      needs_staging = s_axis_tvalid && s_axis_tdest == 4'd0 && s_axis_tuser[0];
+    end else begin
+      needs_staging = (port_dest == 0);
+      if (port_dest > 0)
+        strip = port_strip;
+    end
+    if (!needs_staging && strip < 0) begin
+      beats_ahead = 0;
+      return;
+    end
+    if (!s_axis_tready && beats_ahead == 0)
+      return;
+
+    slots_held(staging, window);
+    if (needs_staging ? staging < STAGING_SLOTS : strip < WINDOW_SLOTS - window) begin
+      beats_ahead = 0;
+      return;
+    end
+    if (s_axis_tready && beats_ahead >= input_registers) begin
+      if (needs_staging)
+        fail($sformatf("s_axis_tready high for a center unit with at least %0d staging slots held (beats taken ahead: %0d)",
+                       staging, beats_ahead));
+      else
+        fail($sformatf("s_axis_tready high for strip %0d of TDEST %0d with at least %0d window slots held (beats taken ahead: %0d)",
+                       strip, port_dest, window, beats_ahead));
+    end
+    if (s_axis_tready && s_axis_tvalid)
+      beats_ahead++;
+  endfunction
+
   always @(posedge clk) begin
     bit presenting;
     beat_t beat;
+    check_tready();
     presenting = s_axis_tvalid;
     if (s_axis_tvalid && s_axis_tready) begin
       if (first_input_cycle < 0)
@@ -528,10 +671,10 @@ module mctf_tb;
   bit checks_enabled = 1'b0;
   int pixel_block = 0;
   int pixel_beat = 0;
-  int unsigned pixel_mask = 0;
+  version_set_t pixel_mask = '0;
   int motion_block = 0;
   int motion_beat = 0;
-  int unsigned motion_mask = 0;
+  version_set_t motion_mask = '0;
   int pixel_blocks_done = 0;
   int motion_blocks_done = 0;
   bit pixel_waiting = 1'b0;
@@ -541,17 +684,48 @@ module mctf_tb;
   bit motion_waiting = 1'b0;
   logic [63:0] motion_held_data = '0;
 
+  // A block that pins a commit point must tell its configuration apart from the one committed just before
+  // and just after it, on m_axis and on mv alike
+  function automatic void check_distinct(block_job job, int version);
+    result_t own;
+    job_result(job, version, own);
+    for (int other = version - 1; other <= version + 1; other += 2) begin
+      result_t res;
+      bit pixels_differ = 1'b0;
+      bit motion_differ = 1'b0;
+      if (other < 0 || other >= versions.size())
+        continue;
+      job_result(job, other, res);
+      for (int beat = 0; beat < OUTPUT_BEATS; beat++)
+        if (mctf_model::output_data(res, beat) !== mctf_model::output_data(own, beat))
+          pixels_differ = 1'b1;
+      for (int k = 0; k < MOTION_BEATS; k++)
+        if (mctf_model::motion_data(res, k, job.row_start) !== mctf_model::motion_data(own, k, job.row_start))
+          motion_differ = 1'b1;
+      if (!pixels_differ || !motion_differ) begin
+        string part = pixels_differ ? "motion record" : "pixels";
+        fail($sformatf("block %0d gives the same %s under configurations %0d and %0d, so it does not pin the commit point",
+                       job.id, part, version, other));
+      end
+    end
+  endfunction
+
   function automatic void retire_blocks();
     while (expected.size() > 0 && expected[0].pixel_done && expected[0].motion_done) begin
       block_job job = expected.pop_front();
-      int unsigned joint = job.pixel_match & job.motion_match;
+      version_set_t joint = job.pixel_match & job.motion_match;
       for (int v = 0; v < version_floor; v++)
         joint[v] = 1'b0;
       if (joint == 0)
-        fail($sformatf("block %0d (bx %0d, by %0d): pixels and motion record fit different configurations (pixels %b, motion %b, floor %0d)",
+        fail($sformatf("block %0d (bx %0d, by %0d): pixels and motion record fit different configurations (pixels %h, motion %h, floor %0d)",
                        job.id, job.bx, job.by, job.pixel_match, job.motion_match, version_floor));
       else
         version_floor = lowest_version(joint);
+      if (joint != 0 && job.check_distinct)
+        check_distinct(job, version_floor);
+      if (blocks_freed < held_blocks.size())
+        held_blocks[blocks_freed].freed = cycle;
+      blocks_freed++;
       pixel_block--;
       motion_block--;
     end
@@ -571,10 +745,13 @@ module mctf_tb;
 
   function automatic void check_pixel_beat();
     block_job job = expected[pixel_block];
-    int unsigned remaining;
+    version_set_t remaining;
     if (pixel_beat == 0) begin
       pixel_mask = candidate_versions(job);
       job.output_start_cycle = cycle;
+      if (cycle < filter_end_bound(pixel_blocks_done))
+        fail($sformatf("block %0d on m_axis at cycle %0d, before its filter can have ended (cycle %0d)", job.id,
+                       cycle, filter_end_bound(pixel_blocks_done)));
     end
     remaining = pixel_mask;
     for (int v = 0; v < versions.size(); v++)
@@ -605,7 +782,7 @@ module mctf_tb;
 
   function automatic void check_motion_beat();
     block_job job = expected[motion_block];
-    int unsigned remaining;
+    version_set_t remaining;
     if (motion_beat == 0)
       motion_mask = candidate_versions(job);
     remaining = motion_mask;
@@ -718,6 +895,7 @@ module mctf_tb;
     #((clk_high_ps / 2) * 1ps);
     rst_n = 1'b0;
     expected.delete();
+    clear_slots();
     pixel_block = 0;
     pixel_beat = 0;
     motion_block = 0;
@@ -956,6 +1134,8 @@ module mctf_tb;
     int version;
     if (versions.size() == 0 || !settings::equal(versions[versions.size() - 1], shadow))
       versions.push_back(shadow);
+    if (versions.size() > MAX_VERSIONS)
+      abort($sformatf("more than %0d configurations", MAX_VERSIONS));
     version = versions.size() - 1;
     apb_write(ADDR_COMMIT, 32'h1, 0);
     active_high = version;
@@ -963,9 +1143,9 @@ module mctf_tb;
       expected[i].version_high = version;
   endtask
 
-  task automatic wait_commit_done();
+  task automatic wait_commit_done(int polls = 400);
     logic [31:0] data;
-    for (int poll = 0; poll < 400; poll++) begin
+    for (int poll = 0; poll < polls; poll++) begin
       apb_read(ADDR_COMMIT, data, 0);
       if (data[31:1] != 0)
         fail($sformatf("COMMIT read %0h has unused bits set", data));
@@ -974,7 +1154,7 @@ module mctf_tb;
         return;
       end
     end
-    fail("commit still pending after 400 polls");
+    fail($sformatf("commit still pending after %0d polls", polls));
   endtask
 
   task automatic program_config(config_t cfg);
@@ -1013,6 +1193,17 @@ module mctf_tb;
       @(posedge clk);
       if (cycle - start > 30000) begin
         fail($sformatf("block %0d never offered", job));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_block_sent(int job);
+    int start = cycle;
+    while (!(all_jobs[job].pixel_done && all_jobs[job].motion_done)) begin
+      @(posedge clk);
+      if (cycle - start > 30000) begin
+        fail($sformatf("block %0d never sent", job));
         return;
       end
     end
@@ -1343,6 +1534,172 @@ module mctf_tb;
     wait_outputs(20000);
   endtask
 
+  // Core reset during a commit
+  // The reset must not drop the request. The core may copy on the first clk edge of the reset if the copy was
+  // due on that edge, and the handshake may then end during the reset. Otherwise it copies at once after the
+  // reset, since its filter stage is idle then, and STATUS reads the commit pending during the reset and just
+  // after it. Either way every block after the reset uses the new table.
+  localparam int COMMIT_RESET_DELAYS = 33;
+  localparam int POLLS_AFTER_RESET = 20;
+
+  // The time goes through a real variable because Verilator truncates $realtime to whole nanoseconds when the
+  // product is cast to an integer directly
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Copy due by the first clk edge after now, for a COMMIT write at write_ps and an idle filter stage
+  // The request reaches the copy on the third clk edge after the write. A clk edge in the same time step as
+  // the write may already take the request into the first synchronizer flop, so the second edge is allowed then.
+  function automatic bit copy_due(longint write_ps);
+    longint low = longint'(clk_low_ps);
+    longint period = low + longint'(clk_high_ps);
+    longint write_edge = (write_ps - low) / period;
+    longint reset_edge = (now_ps() - low) / period + 1;
+    bit same_step = (write_ps - low) % period == 0;
+    return reset_edge - write_edge >= (same_step ? 2 : 3);
+  endfunction
+
+  task automatic reset_during_commit(int length, longint write_ps, bit filter_busy);
+    int start;
+    bit held;
+    logic [31:0] unused;
+    core_reset_assert();
+    start = cycle;
+    held = filter_busy || !copy_due(write_ps);
+
+    // Only a long reset leaves time for accesses while STATUS shows it
+    if (length >= 60) begin
+      repeat (4) @(posedge pclk);
+      check_status(held ? 1 : ANY, ANY, 1);
+      apb_write(ADDR_COMMIT, 32'h1, 1);
+      if (held) begin
+        apb_write(ADDR_CENTER_WEIGHT, 32'(shadow.center_weight ^ 1), 1);
+        apb_expect(ADDR_CENTER_WEIGHT, 32'(shadow.center_weight));
+      end
+      if (cycle > start + length - 1)
+        fail($sformatf("APB accesses took longer than the %0d cycle reset", length));
+    end
+    while (cycle < start + length - 1)
+      @(posedge clk);
+    core_reset_release();
+    active_low = active_high;
+
+    // Read set up at once, so it completes before an acknowledge raised after the reset can have fallen
+    if (held)
+      apb_access(1'b0, ADDR_STATUS, '0, 0, 32'h1, 32'h1, unused, 1'b1);
+    wait_commit_done(POLLS_AFTER_RESET);
+    check_status(0, 0, 0);
+  endtask
+
+  // The two tables of the reset trials differ only in the scaling registers, so a trial writes three of them
+  task automatic write_scaling(config_t cfg);
+    apb_write(ADDR_CENTER_WEIGHT, 32'(cfg.center_weight), 0);
+    apb_write(ADDR_INDEX_SCALE, 32'(cfg.index_scale), 0);
+    apb_write(ADDR_NOISE_FLOOR, 32'(cfg.noise_floor), 0);
+    shadow = cfg;
+  endtask
+
+  task automatic run_commit_reset(int length);
+    picture_set pictures = moving_pictures(6, 3, 10);
+    config_t tables [2];
+    int next = 1;
+    int first;
+    longint write_ps;
+    cycle_limit = cycle + 150000;
+    if (length < 8)
+      abort($sformatf("a reset of %0d cycles is shorter than the SoC's 8", length));
+    $display("note: core resets of %0d cycles during a commit", length);
+    tables[0] = settings::falling(16, 255, 1, 63);
+    tables[1] = settings::falling(40, 1, 600, 63);
+    program_config(tables[0]);
+
+    // Filter idle, rst_n asserted 0 to 32 clk cycles after the COMMIT write
+    for (int delay = 0; delay < COMMIT_RESET_DELAYS; delay++) begin
+      write_scaling(tables[next]);
+      commit_request();
+      write_ps = now_ps();
+      repeat (delay) @(posedge clk);
+      reset_during_commit(length, write_ps, 1'b0);
+      first = queue_row(pictures, delay % 3, delay % 4, 1);
+      all_jobs[first].check_distinct = 1'b1;
+      wait_outputs(20000);
+      next = 1 - next;
+    end
+
+    // Copy held back by a running filter
+    // Both output slots fill, the first block is sent, and the commit arrives while the filter works on
+    // the third block, so no copy is due when the reset comes.
+    stall_planned = 1'b1;
+    pixel_ready_mode = READY_LOW;
+    motion_ready_mode = READY_LOW;
+    first = queue_row(pictures, 1, 0, 4);
+    wait_first_pixel_valid();
+    wait_cycles(2500);
+    write_scaling(tables[next]);
+    pixel_ready_mode = READY_ALWAYS;
+    motion_ready_mode = READY_ALWAYS;
+    stall_planned = 1'b0;
+    last_progress_cycle = cycle;
+    wait_block_sent(first);
+    wait_cycles(40);
+    commit_request();
+    write_ps = now_ps();
+    wait_cycles(20);
+    reset_during_commit(length, write_ps, 1'b1);
+    first = queue_row(pictures, 2, 1, 2);
+    all_jobs[first].check_distinct = 1'b1;
+    all_jobs[first + 1].check_distinct = 1'b1;
+    wait_outputs(30000);
+  endtask
+
+  // Commit points pinned to block boundaries
+  // The three tables give every block a different output, so each block shows which table it used.
+  task automatic run_commit_point();
+    picture_set pictures = moving_pictures(8, 3, 10);
+    config_t tables [3];
+    int first;
+    int old;
+    cycle_limit = cycle + 30000;
+    tables[0] = settings::uniform(63, 0);
+    tables[1] = settings::uniform(8, 20);
+    tables[2] = settings::uniform(1, 63);
+    program_config(tables[0]);
+    old = versions.size() - 1;
+
+    // Filter idle: both output slots hold a filtered block and the third block waits for a slot, so the
+    // first two keep the old table and every later block takes the new one
+    stall_planned = 1'b1;
+    pixel_ready_mode = READY_LOW;
+    motion_ready_mode = READY_LOW;
+    first = queue_row(pictures, 1, 0, 6);
+    wait_first_pixel_valid();
+    wait_cycles(3000);
+    write_shadow(tables[1]);
+    commit_request();
+    wait_commit_done();
+    for (int i = 0; i < 6; i++) begin
+      all_jobs[first + i].pinned_version = (i < 2) ? old : old + 1;
+      all_jobs[first + i].check_distinct = 1'b1;
+    end
+
+    // Filter busy: sending the first block frees a slot, the filter starts on the third block, and a
+    // commit that arrives during that filter takes effect with the fourth
+    write_shadow(tables[2]);
+    pixel_ready_mode = READY_ALWAYS;
+    motion_ready_mode = READY_ALWAYS;
+    stall_planned = 1'b0;
+    last_progress_cycle = cycle;
+    wait_block_sent(first);
+    wait_cycles(40);
+    commit_request();
+    for (int i = 3; i < 6; i++)
+      all_jobs[first + i].pinned_version = old + 2;
+    wait_commit_done();
+    wait_outputs(30000);
+  endtask
+
   // Error variants: 0 missing TLAST, 1 extra beat, 2 early TLAST in a row-start block,
   // 3 early TLAST in an ordinary block, 4 wrong TDEST
   task automatic run_input_errors();
@@ -1586,6 +1943,10 @@ module mctf_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("input_registers=%d", input_registers));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    if ($value$plusargs("filter_lanes=%d", filter_lanes))
+      filter_cycles_min = 384 / filter_lanes;
     content_random = content_random ^ (32'(seed) * 32'h9E37_79B9);
     dma_random = dma_random ^ (32'(seed) * 32'h85EB_CA77);
     sink_random = sink_random ^ (32'(seed) * 32'hC2B2_AE3D);
@@ -1597,9 +1958,18 @@ module mctf_tb;
       "random": run_random();
       "row_stall": run_row_stall();
       "long_stall": run_long_stall();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_commit_reset(8);
+        run_commit_reset(100);
+      end
       "apb_reset": run_apb_reset();
-      "commit_rules": run_commit_rules();
+      "commit_rules": begin
+        run_commit_rules();
+        run_commit_point();
+      end
+      "commit_reset": run_commit_reset(reset_cycles);
+      "commit_point": run_commit_point();
       "input_errors": run_input_errors();
       "content": run_content();
       "stress": run_stress();
