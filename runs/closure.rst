@@ -102,3 +102,25 @@ vertical strip, and the groups are taken strip by strip, so neighbors on a chain
 where they can. On the clock tree of the same netlist and core (cts-3a against cts-2 of the second pass, which had
 the older RTL and 1.6% fewer flops), hold repair at 15 ps of margin found 4,665 endpoints under it instead of 5,919
 and inserted 5,684 buffers instead of 6,784.
+
+place-4 to groute-4
+-------------------
+
+``make groute THREADS=10`` on the new core (commit ``df7a9ed``): synthesis 97,420 cells, place-4 at 54% with the
+chains stitched by gate (eight clk chains of 1,679 or 1,680 flops, 436 on pclk; the floorplan check holds them),
+cts-4 with 5,544 hold buffers (cts-2: 6,784 at the same margin on the older netlist) and the select clock pins on
+82 skew buffers over 41 leaves. One register was moved off a branch net of the tree.
+
+groute-4 read -54.1 ps before repair and -14.6 ps (TNS -51.9 ps) after it, no overflow (M3 at 31% of its
+tracks), hold at FF +5.0 ps. The worst path now enters at ``m_axis_tready``, which is timed against
+``u_engine[1].capture_valid``, the reference register that the port budgets take from the mean arrival. Its gated
+branch came out of global routing at 539 ps against a mean of 444 at the clock tree (``u_engine[1].u_gate.u_icg``
+drives its 9 fF at a 114 ps slew), and the tready fanout to the 130 output registers takes about 300 ps::
+
+    470.00 1008.67 v input external delay
+    ...
+      36   28.80   84.17   46.05 1136.09 ^ place6740/Y (BUFx4f_ASAP7_75t_SL)
+     130   90.70   46.34   39.67 1210.25 v place6670/Y (BUFx24_ASAP7_75t_SL)
+                                 -14.58   slack (VIOLATED)
+
+Detailed routing was started on groute-4 as it stood, and the ECO stage takes this miss on extracted parasitics.

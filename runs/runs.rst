@@ -5,21 +5,27 @@ One row a run that reached a stage. Slack is at the SS corner with scan flip-flo
 with ideal clocks before the clock tree and propagated clocks after it. Hold is at the FF corner. Overflow is from a
 trial global route where one was made. DRC is the router's violation count at the last iteration seen.
 
-========  ===================  ==========  ========  ========  ====  ========  ====  ===========  =================================
-run       stage reached        cells       WNS (ps)  TNS (ps)  hold  overflow  DRC   area (um2)   record
-========  ===================  ==========  ========  ========  ====  ========  ====  ===========  =================================
-synth     synthesis            99,803      none      none      none  none      none  12,435       synth-sizing.rst (two lanes)
-place-0   detailed placement   99,803      none      none      none  none      none  none         place.rst (DPL-0036, failed)
-place-1   detailed placement   99,019      -61.3     -61.3     none  0         none  23,439       place.rst
-place-2   detailed placement   98,463      +31.5     0         none  not run   none  23,513       place.rst
-cts-1     clock tree           98,463      +6.4      0         +6.5  not run   none  24,703       cts.rst
-groute-1  global route         98,463      +22.0*    0         none  0         none  24,703       cts.rst
-route-1   detailed route       98,463      -22.6     -212.3    -12.7 0         3     24,702       route.rst
-place-3   detailed placement   98,463      +33.6     0         none  not run   none  23,281       runs.rst (second pass)
-cts-2     clock tree           98,463      +12.5     0         +13.2 not run   none  24,495       runs.rst (second pass)
-groute-2  global route         98,463      +21.5     0         +0.7  0         none  24,495       runs.rst (second pass)
-route-2   detailed route       98,463      -7.2      -12.6     -9.5  0         3     24,494       route.rst
-========  ===================  ==========  ========  ========  ====  ========  ====  ===========  =================================
+=========  ==================  ======  ========  ========  =====  ========  ====  ==========  ============================
+run        stage reached       cells   WNS (ps)  TNS (ps)  hold   overflow  DRC   area (um2)  record
+=========  ==================  ======  ========  ========  =====  ========  ====  ==========  ============================
+synth      synthesis           99,803  none      none      none   none      none  12,435      synth-sizing.rst (two lanes)
+place-0    detailed placement  99,803  none      none      none   none      none  none        place.rst (DPL-0036, failed)
+place-1    detailed placement  99,019  -61.3     -61.3     none   0         none  23,439      place.rst
+place-2    detailed placement  98,463  +31.5     0         none   not run   none  23,513      place.rst
+cts-1      clock tree          98,463  +6.4      0         +6.5   not run   none  24,703      cts.rst
+groute-1   global route        98,463  +22.0*    0         none   0         none  24,703      cts.rst
+route-1    detailed route      98,463  -22.6     -212.3    -12.7  0         3     24,702      route.rst
+place-3    detailed placement  98,463  +33.6     0         none   not run   none  23,281      runs.rst (second pass)
+cts-2      clock tree          98,463  +12.5     0         +13.2  not run   none  24,495      runs.rst (second pass)
+groute-2   global route        98,463  +21.5     0         +0.7   0         none  24,495      runs.rst (second pass)
+route-2    detailed route      98,463  -7.2      -12.6     -9.5   0         3     24,494      route.rst
+cts-3a     clock tree          97,420  +5.8      0         +6.7   not run   none  24,291      closure.rst (old core)
+groute-3a  global route        97,420  -11.5     -102.1    +5.2   0         none  24,291      closure.rst (old core)
+groute-3b  global route        97,420  +14.5     0         +6.1   0         none  24,290      closure.rst (old core)
+place-4    detailed placement  97,420  -13.3     -220.9    none   not run   none  23,322      closure.rst
+cts-4      clock tree          97,420  +6.7      0         +6.4   not run   none  24,290      closure.rst
+groute-4   global route        97,420  -14.6     -51.9     +5.0   0         none  24,299      closure.rst
+=========  ==================  ======  ========  ========  =====  ========  ====  ==========  ============================
 
 \* ``flow/global_route.tcl`` reads the SDC without ``::clock_tree_built``, so groute-1 was timed with ideal clocks and
 its figure cannot be compared with the others after the tree.
