@@ -304,3 +304,4 @@ clean-flow:
 
 include sim.mk
 include ci.mk
+include tests/formal/formal.mk

@@ -254,12 +254,51 @@ the change to the core-reset trials. A copy of the RTL with the mutant gives, on
 output port in every cycle as the unmutated RTL, while probes inside show the mutant active (engine 1's done differs
 from engine 0's in 7,213 cycles of ``test=workload``, for instance). The faults that the first two point at are caught:
 the reload stuck off for the whole running minimum of engine 1, and the early done in all four engines, each fail all 12
-runs. The sign-off command's own proof left 104 undecided in the earlier run and proved none of the four equivalent in
-this one. A longer sequential equivalence run of ``mctf_sad_engine`` against its mutant would settle 104, with the clock
-gate taken as an enable and the invariant that ``valid5`` is low in both reload cycles. The other three change outputs
-of their own module at times when nothing reads them, so their proof needs the neighbors: an equivalence run of ``mctf``
-against the mutated ``mctf``, or for 110 a property proof that the four engines' done outputs are equal in every cycle.
-None of these proofs has been run.
+runs. The sign-off command's own proof left 104 undecided in an earlier run and proved none of the four equivalent in
+the last one, so the proofs below stand in for it.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+On the RTL of d16bfa9, ``make formal-mutants`` (``tests/formal/``) proves that the four survivors change no output of
+``mctf`` in any cycle after the first reset edge. Each mutant is proved on its own unit, run beside a mutated copy on
+the same inputs. In the engine and noise-estimator proofs both copies read one register file through two of its ports,
+so the rows are common and only the read selects can differ. SymbiYosys proves every property by k-induction with
+yices, in about 4 minutes on 2 threads. The copies leave the first reset edge in the same state, and the proofs take
+the following from the rest of the block:
+
+- a reset lasts at least two clock edges, as the reset synchronizer gives while ``test_mode`` is low
+- ``search_start`` is low in the cycle after a reset edge, and a search starts only while the engines are idle (both
+  proved on the sequencer with one engine)
+- an index past the end of ``strip_address`` reads 0 in both copies of the engine, where RTL reads X
+- the ICG cell is a latch and an AND gate, which Yosys turns into a clock enable
+
+=====================  =====================================================================  =====  =====
+proof                  result                                                                 depth  time
+=====================  =====================================================================  =====  =====
+engine_control         control invariants of the engine, such as an empty pipeline while      8      2 s
+                       idle and ``valid5`` low in both reload cycles
+sequencer_start        ``search_start`` low after a reset edge, and high only while idle      2      2 s
+engine_lockstep        two engines with their own data report done in the same cycles         2      2 s
+engine_miter, 97       outputs equal, and the window address whenever it is read              2      68 s
+noise_miter, 98        ``done`` and ``noise`` equal                                           2      22 s
+engine_miter, 104      every register equal                                                   2      77 s
+engine_miter, 110      outputs equal, except that ``done`` is high whenever the gold one is   2      81 s
+sequencer_miter, 110   sequencer outputs equal when engine 1 reports done early, never late   2      7 s
+=====================  =====================================================================  =====  =====
+
+In 97 the engine's clock keeps running while it is idle, and in 110 the engine leaves DRAIN a cycle early with done
+held high. In both cases the counters and the datapath drift while the engine is idle. The proofs show that a start
+resets the counters and that the first COARSE cycle reloads the reference and center rows before anything reads them.
+The early done of 110 only sets the seen bit of engine 1 sooner. Engine 0 reports done in the same cycle as the
+unmutated engine 1, so the search still ends on the same edge. ``make test-formal-mutants`` runs the 104 proof on a
+copy whose whole reload is stuck at 0, and its base case fails four cycles after reset with ``best_sad`` at 65,535 in
+the gold copy and 32,767 in the mutant. An undecided proof counts as a failure there too.
+
+With both copies equal before the first reset edge, a one-off run still proves 97, 98 and the engine part of 110, but
+104 fails at cycle 1. A ``valid5`` left over from power-up in a reload cycle then leaves a different value in
+``best_vx``, which every coarse pass overwrites as long as some SAD stays below 65,535. We have not proved that bound,
+nor checked the block with ``test_mode`` high.
 
 Known weaknesses
 ----------------
