@@ -7,6 +7,6 @@ FORMAL_BUILD ?= build/formal
 formal-mutants:
 	bash tests/formal/run.sh $(FORMAL_BUILD)/mutants
 
-# Failing case: the lockstep proof on a running minimum whose reload is stuck at 0
+# Failing case: the 104 proof on a copy whose whole running-minimum reload is stuck at 0
 test-formal-mutants:
 	bash tests/formal/run.sh $(FORMAL_BUILD)/broken broken
