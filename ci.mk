@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/mctf.toml
 CI_OUT = build/signoff
 
-.PHONY: model-test ci ci-function ci-early ci-floorplan ci-checks
+.PHONY: model-test ci ci-function ci-early ci-floorplan ci-checks ci-formal
 
 model-test:
 	verilator --binary -j $(THREADS) -Wno-fatal --top-module mctf_model_test -Mdir build/model_test \
@@ -29,11 +29,17 @@ ci-checks: $(BUILD)/1_synth.v
 	$(MAKE) --no-print-directory reset-xsim
 	$(MAKE) --no-print-directory test-sram-power
 
-# The function checks run beside the flow; each step's verdict is counted at the end
+# Proofs of the surviving mutants, and their failing case
+ci-formal:
+	$(MAKE) --no-print-directory formal-mutants
+	$(MAKE) --no-print-directory test-formal-mutants
+
+# The function checks and the proofs run beside the flow; each step's verdict is counted at the end
 ci:
 	@mkdir -p build
 	@rm -f build/ci_results.txt
 	@{ $(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 && echo "pass ci-function" || echo "fail ci-function"; } >> build/ci_results.txt & \
+	{ $(MAKE) --no-print-directory ci-formal > build/ci_formal.log 2>&1 && echo "pass ci-formal" || echo "fail ci-formal"; } >> build/ci_results.txt & \
 	{ $(MAKE) --no-print-directory model-test && echo "pass model-test" || echo "fail model-test"; } >> build/ci_results.txt; \
 	{ $(MAKE) --no-print-directory THREADS=8 place && echo "pass ci-flow" || echo "fail ci-flow"; } >> build/ci_results.txt; \
 	{ $(MAKE) --no-print-directory ci-floorplan && echo "pass ci-floorplan" || echo "fail ci-floorplan"; } >> build/ci_results.txt; \
@@ -41,6 +47,7 @@ ci:
 	{ $(MAKE) --no-print-directory ci-checks && echo "pass ci-checks" || echo "fail ci-checks"; } >> build/ci_results.txt; \
 	wait; \
 	cat build/ci_function.log; \
+	tail -15 build/ci_formal.log; \
 	cat build/ci_results.txt; \
 	passed=$$(grep -c '^pass' build/ci_results.txt); \
 	failed=$$(grep -c '^fail' build/ci_results.txt); \
