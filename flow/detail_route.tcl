@@ -65,7 +65,11 @@ global_connect
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file mkdir $build/reports
+# route-1 reached its last three markers by the tenth pass and spent 54 more on them, all
+# against the keep-out's obstruction. The router stops after pass 16, and the ECO stage routes
+# the nets at any marker left again, without a pass limit.
 detailed_route \
+  -droute_end_iter 16 \
   -output_drc $build/reports/8_route_drc.rpt \
   -output_maze $build/8_route_maze.log \
   -drc_report_iter_step 5 \

@@ -37,51 +37,8 @@ set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
 set keepout_box [list [to_dbu $keepout_x0] [to_dbu $keepout_y0] [to_dbu $keepout_x1] [to_dbu $keepout_y1]]
 odb::dbBlockage_create $block {*}$keepout_box
 
-# Each layer's obstruction grows outward until its edges lie on that layer's routing grid: its
-# own tracks, and the tracks of the layers above and below for its line ends. Edges between grid
-# lines left route-2 with three spacing markers that the router could not cost on its grid
-# ("could not find two grids to add marker cost") and so never removed.
-proc track_lines {layer_name axis} {
-  global block tech
-  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
-  if {$grid eq "NULL"} {
-    return {}
-  }
-  if {$axis eq "x"} {
-    return [$grid getGridX]
-  }
-  return [$grid getGridY]
-}
-proc outward {value lines direction} {
-  set best $value
-  set best_distance inf
-  foreach line $lines {
-    set distance [expr {$direction * ($value - $line)}]
-    if {$distance >= 0 && $distance < $best_distance} {
-      set best $line
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-lassign $keepout_box box_x0 box_y0 box_x1 box_y1
 foreach layer $keepout_layers {
-  set level [[$tech findLayer $layer] getRoutingLevel]
-  set x_lines {}
-  set y_lines {}
-  foreach neighbor [list [expr {$level - 1}] $level [expr {$level + 1}]] {
-    set other [$tech findRoutingLayer $neighbor]
-    if {$other eq "NULL"} continue
-    if {[$other getDirection] eq "VERTICAL"} {
-      lappend x_lines {*}[track_lines [$other getName] x]
-    } else {
-      lappend y_lines {*}[track_lines [$other getName] y]
-    }
-  }
-  set obstruction_box [list [outward $box_x0 $x_lines 1] [outward $box_y0 $y_lines 1] \
-                            [outward $box_x1 $x_lines -1] [outward $box_y1 $y_lines -1]]
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$obstruction_box
-  puts "floorplan: $layer obstruction [lmap value $obstruction_box {format %.3f [expr {double($value) / $dbu}]}]"
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
 }
 
 # Rows stop short of the keep-out by a halo on its west and east sides, so no tap or rail lands

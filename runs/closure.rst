@@ -123,4 +123,25 @@ drives its 9 fF at a 114 ps slew), and the tready fanout to the 130 output regis
      130   90.70   46.34   39.67 1210.25 v place6670/Y (BUFx24_ASAP7_75t_SL)
                                  -14.58   slack (VIOLATED)
 
-Detailed routing was started on groute-4 as it stood, and the ECO stage takes this miss on extracted parasitics.
+Detailed routing was started on groute-4 as it stood, with the ECO stage to take this miss on extracted parasitics.
+
+route-3: the keep-out's obstructions on the routing grid
+--------------------------------------------------------
+
+For route-2's three markers, ``flow/floorplan.tcl`` had grown each layer's obstruction outward onto that layer's
+routing grid (its own tracks, and the tracks of the layers above and below for its line ends), so that no edge fell
+between grid lines. That made the keep-out's edges differ from layer to layer by up to 0.16 um, and moved them to
+within 0.28 um of the rows' ends. route-3 on groute-4, with no pass limit, converged until pass 5 and then stalled
+at the keep-out's west corners::
+
+    Completing 100% with 96 violations.     (pass 5)
+    Completing 100% with 66 violations.     (pass 6, 10 minutes)
+    Completing 100% with 65 violations.     (pass 7, 17 minutes)
+
+All 96 markers of the pass-5 report lay within 10 um of the keep-out's west side, 62 of them at its south-west
+corner (M3 to M7: shorts and end-of-line keep-out against the staggered obstruction edges and the wires between
+them). The run was stopped in pass 8 after 2 hours 15 minutes, and the growth was taken out again: every layer is
+blocked over the keep-out box exactly, as in route-2. Since route-2 reached its three markers by pass 10 and
+route-1 spent 54 more passes on the same three, the router again stops after pass 16, and the ECO stage routes the
+nets at any marker left without a pass limit.
+
