@@ -17,8 +17,8 @@ the router's result depends on its thread count and it runs alone.
 | `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
 | `groute` | `flow/global_route.tcl` | `7_groute.odb`, repaired on global-route parasitics, with timing, slew and area reports |
 | `route` | `flow/detail_route.tcl` | `8_route.odb`, with fill and decaps, and the router's marker report |
-| `eco` | `flow/eco.tcl`, `flow/eco_route.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again (open: the router crashes) |
-| `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF, from `8_route.odb` (from `8_1_eco.odb` with `ECO=1`) |
+| `eco` | `flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again |
+| `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF, from `8_1_eco.odb` (from `8_route.odb` with `ECO=0`) |
 | `gds` | `flow/gds.py` (KLayout) | `9_final.gds` |
 | `views` | `flow/views.tcl` | `views/`: LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | none |
@@ -100,6 +100,11 @@ stitched by placement order. Chains 0 to 7 take the clk flops in eight vertical 
 pclk flops. Each strip is walked in 5 um bands that alternate direction. SDFH has only a QN output, so the
 data inverts at every stage of a chain.
 
+Neighbors on a chain share a clock gate where they can, because a shift path between differently gated branches
+of the tree needs hold buffers. The flops of each gate form a group, the ungated flops form one group per strip,
+and the groups are taken strip by strip from west to east, alternately south to north and back. Each group is
+walked in the bands, and the sequence is cut into chains of equal length.
+
 ## Placement
 
 Global placement is timing-driven at a target density of 0.60. Routability mode is left off, because a
@@ -116,26 +121,33 @@ cells added after routing can break spacing to its wires. The stage also removes
 that drove `scan_out` in the synthesized netlist. Stitching moved each port onto its chain's last net and left the
 old net with the port's name, which `write_verilog` then wrote as a second driver of the port.
 
+After the tree is built, `flow/cts.tcl` moves any register that the builder left on a branch net to the nearest
+leaf below it, and puts two BUFx2 in front of the clock pins of the register-file read selects on each leaf that
+clocks them. The selects load from the engines' logic on the engines' gated branches, which arrive about 90 ps
+after the ungated leaves, while the read out of the selects has over 300 ps to spare. Setup is then repaired with
+20 ps of margin and hold with 15 ps.
+
 After global routing, `flow/global_route.tcl` times the design with propagated clocks at SS and FF and repairs
-on global-route parasitics: slew and capacitance with a 10% margin, setup with 10 ps and hold without margin,
-then legalizes and routes the changed nets again. route-1, repaired only at placement with 15 ps of hold margin,
-came out of extraction 29 ps worse in setup and 12.7 ps short of hold at FF. Repair at this stage runs on one
-thread and reroutes every change: with 25 ps of setup margin, or 25 ps of hold margin (11,325 endpoints), it had
-not finished after 30 minutes, so the hold margin is left to the ECO stage.
+on global-route parasitics: slew and capacitance with a 20% margin, setup with 15 ps and hold with 5 ps, then
+legalizes and routes the changed nets again. The margins come from the change between this stage's estimate and
+the extraction of route-2 over its 500 worst endpoints (`runs/closure.rst`). Repair at this stage runs on one
+thread and reroutes every change, so it cannot take the whole change, and the ECO stage mends the rest.
 
 Detailed routing uses M2 to M7 and stops after 17 passes (0 to 16). route-1 had its last three markers by
 the tenth pass and spent 54 more on them. At about 250,000 instances with fill it needs 35 GB or more, so no
 other large job can run beside it on this machine.
 
-`flow/eco.tcl` works on the routed database. It extracts the layout with OpenRCX, times it at SS and FF, and
-passes the database through unchanged when setup, hold and slew are met and the router left no marker.
+`flow/eco_extract.tcl` extracts the routed layout with OpenRCX in a session whose database is not written, because
+the extraction rewrites the routed wires and the router then reads them back as a block full of markers (1.38
+million in the first pass on route-2). `flow/eco.tcl` reads the untouched routed database with that SPEF, times it
+at SS and FF, and passes the database through unchanged when setup, hold and slew are met and the router left no
+marker.
 Otherwise it takes the fill out, repairs slew, setup (5 ps margin) and hold (3 ps) on the extracted
 parasitics, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose
 pins, cells or cell places changed, and every net that the router's report names at a marker, loses its wires;
 global routing is completed incrementally and the database is written as `8_1_eco_placed.odb`. `flow/eco_route.tcl`
-routes it in a session of its own, since with the extraction and both corners loaded the router's first pass went
-past 46 GB, and then fills it again. On route-2 that router run ended in a segmentation fault, so the ECO stage is
-open and the final stage reads `8_route.odb` unless `make ... ECO=1` is given.
+puts the fill back and routes it in a session of its own without a pass limit. The final stage reads
+`8_1_eco.odb` unless `make ... ECO=0` is given.
 
 `flow/final.tcl` writes the database and DEF before extraction, then the netlist with and without physical cells,
 the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The kit has one extraction corner, which serves
