@@ -8,93 +8,92 @@ eight SRAM macros, built for 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![routed layout](runs/mctf_route.png)
 
-The picture is the routed design (route-2, signal layers M2 to M7, `make layout-picture`): the four luma windows in
-the north row, staging, chroma windows and output buffer in the south row, and the keep-out at 40% across and 55% up.
-The register-file region lies below the keep-out; `runs/mctf_place.png` shows it with the placed cells.
+The picture is the last routed layout (route-2, signal layers M2 to M7, `make layout-picture`): the four luma
+windows in the north row, staging, chroma windows and output buffer in the south row, and the keep-out at 40% across
+and 55% up. The register-file region lies below the keep-out; `runs/mctf_place.png` shows it with the placed cells.
+
+**The block is not signed off.** The last whole sign-off run (route-2) ended in SIGNOFF FAIL. Since then the RTL
+has changed (commit `476ed09`) and the outline was resized within its locked range, and the third layout pass that
+carries those changes had reached global routing when these figures were written. Its routed database, ECO, views
+and sign-off run are the next work.
 
 ## Targets and results
 
-The layout figures come from the second pass: place-3, cts-2, groute-2 and route-2 made by the flow of commit
-`da1e230`, and the final stage, GDS and the whole sign-off run on route-2 by commit `485a6dd` (`runs/runs.rst`,
-`runs/route.rst`). The function figures come from the same sign-off run; the RTL and testbench are unchanged since
-`e4d6a1c`. The sign-off run's verdict is SIGNOFF FAIL, with routing, slack, clocks and electrical failing
-(`runs/reports/signoff-route-2.txt`); each miss now stands in `signoff/pending`. The design is not signed off.
+Function figures come from the sign-off command's bench, coverage and mutant checks on RTL `476ed09` with the
+testbench of `f257b04`, and from the proofs of `b124ec4`. Layout figures of the third pass come from the runs in
+`runs/runs.rst` and `runs/closure.rst` (flow of `df7a9ed` for place-4 to groute-4, of `e0ac61b` for the runs after
+them). Figures marked route-2 come from the second pass on RTL `e4d6a1c` and the old outline (flow of `da1e230`, final
+stage and the whole sign-off run by `485a6dd`, `runs/route.rst`), and will be replaced by the third pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) at SS | missed by the sign-off command: setup -7.2 ps at SS (2 endpoints, TNS -12.6 ps), hold -9.5 ps at FF (28 endpoints, TNS -112.8 ps), in both modes | route-2, sign-off run |
-| APB clock | 5 ns, asynchronous | met | route-2, sign-off run |
-| clock tree | built, LVT | clk insertion 342 to 434 ps at the registers at SS (92 ps spread), SRAMs 389 to 460 ps; pclk 125 to 132 ps (`scripts/clock_tree_report.tcl` on the extracted layout); port skew within the command's limits; clock slew 106 ps against 60 ps at 2 of 13,574 clock pins (missed) | route-2, sign-off run |
-| routability | no overflow, no DRC | global route without overflow on M2 to M7; detailed routing with 3 spacing markers against the keep-out's routing obstruction (missed, sign-off routing check); the kit's DRC deck finds nothing in the GDS; LVS passes; no antenna rules in the kit | groute-2, route-2, sign-off run |
-| electrical | Liberty and SDC limits | 8 pins at SS and 22 at FF over the 320 ps slew limit by at most 20 ps (missed) | sign-off run |
-| sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | sign-off bench, test=workload |
-| cell count | about 50,000 | 98,463 after synthesis (missed, see `runs/synth-sizing.rst`) | synth |
-| outline | 1.2:1, 54% utilization | 228.096 x 190.080 um core, 54% at floorplan, 56.5% routed (sign-off placement figure) | place-3, sign-off run |
-| keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | check_floorplan on place-3 |
-| register-file region | at most 20% of the core | 13.2% of the core, every u_regfile cell inside; congestion map in `runs/mctf_regfile_congestion.png` (cts-1) | check_floorplan on place-3 |
-| pin edges | input west, outputs east, APB south | as specified | check_floorplan on place-3 |
-| signal layers | M1 to M7 (M8, M9 for the SoC) | M2 to M7 | check_floorplan on place-3 |
-| SLVT share | at most 28% of cells | 14.6% of 111,411 cells of the final layout, fill aside (`scripts/check_vt_share.tcl`) | route-2 |
-| port budgets | 425 ps DMA stream, 470 ps outputs, 2.5 ns APB | in the SDC; the sign-off sdc and constrained checks pass | sign-off run |
-| uncertainty | 28 ps setup, 8 ps hold | in the SDC | sign-off run |
-| static IR drop | 3% per rail | 0.79% on VDD and 0.83% on VSS, fed at the assumed SoC M8 crossings (`signoff/mctf.power.toml`) | sign-off run |
-| power | no limit in the requirements | 60.9 mW at TT on the workload run, 24.2 mW of it in the SRAMs | sign-off run |
-| SRAM power (R10) | 3 mW (256x128) and 2 mW (256x64) for IR analysis | seven of eight at or above their figure; u_cb_win draws 2.998 mW against 3.0 (missed by 2 uW, `make check-sram-power`) | sign-off run |
-| scan | full scan, 8 chains on clk, 1 on pclk | every chain of the final netlist shifts its pattern with its traced length and polarity (`scripts/scan_shift.py`) | route-2 |
-| reset | no control output unknown after reset | every control output known in Icarus, four-state (`scripts/reset_xsim.sh`) | synth |
-| logic checks | equivalence, RTL match, crossings, gate simulation | equiv, rtl, structure, crossings and gatesim (24 of 24) pass on the final netlist | sign-off run |
-| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | sign-off run |
-| mutants | bars of the sign-off command | 30 of 30, 18 of 20 (two control mutants in `mctf_sad_engine` survive) | sign-off run |
+| core clock | 941 ps (1.0625 GHz) at SS | groute-4: -14.6 ps setup at SS (TNS -51.9 ps) after repair, +5.0 ps hold at FF; route-2 missed the sign-off command by -7.2 ps setup at SS and -9.5 ps hold at FF | groute-4; route-2 sign-off run |
+| register-file read | one cycle | +329 to +454 ps at placement with the one-hot selects (-7.2 ps at route-2 with the binary select) | place-4, `scripts/regfile_read_slack.tcl` |
+| APB clock | 5 ns, asynchronous | met | route-2 sign-off run |
+| clock tree | built, LVT | cts-4: clk 400 to 541 ps at SS (mean 444), pclk 154 to 168 ps; 5,544 hold buffers (cts-2: 6,784); route-2 missed clock slew at 2 of 13,574 pins (106 ps against 60), since fixed in `flow/cts.tcl` and not yet measured | cts-4; route-2 sign-off run |
+| routability | no overflow, no DRC | groute-4 without overflow on M2 to M7 (M3 at 31%); route-2 left 3 spacing markers against the keep-out's obstruction, which the ECO stage now reroutes; route-3 stalled at the keep-out (`runs/closure.rst`) | groute-4, route-2, route-3 |
+| electrical | Liberty and SDC limits | route-2: 30 slew pins over 320 ps by at most 20 ps; the margin at global route is now 20% | route-2 sign-off run |
+| sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
+| cell count | about 100,000 synthesized cells (`doc/plan.rst`) | 97,420 after synthesis | synth, `476ed09` |
+| outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-4 |
+| keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-4 |
+| register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-4 |
+| pin edges | input west, outputs east, APB south | as specified | floorplan check on place-4 |
+| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate, traced by the floorplan check; route-2's final netlist shifted through every chain | place-4; route-2 |
+| SLVT share | at most 28% of cells | 20.2% of the placed cells | place-4 |
+| static IR drop | 3% per rail | route-2: 0.79% on VDD and 0.83% on VSS, with the SRAMs at their view power only | route-2 sign-off run |
+| SRAM power for IR (R10) | at least 3 mW (256x128) and 2 mW (256x64) | the IR analysis now adds these figures to each macro's view power, about 22 mW of pessimism; `make check-sram-power` passes on a power run of the route-2 netlist (u_cb_win charged 5.998 mW) | power run on route-2 |
+| power | no limit in the requirements | 60.9 mW at TT on the workload run, 24.2 mW of it in the SRAMs (82.9 mW with the added SRAM figures) | route-2 sign-off run |
+| reset | no control output unknown after reset | every control output known in Icarus, four-state (`scripts/reset_xsim.sh`) | synth, `476ed09` |
+| logic checks | equivalence, RTL match, crossings, gate simulation | passed on route-2's final netlist; gate simulation of the synthesized netlist of `476ed09` passes 12 of 12 runs with the testbench as it stood before `f257b04` | route-2 sign-off run; `476ed09` |
+| coverage | 90% lines and branches | 99.7% lines, 99.1% branches | `476ed09`, `f257b04` |
+| mutants | bars of the sign-off command | 30 of 30, 16 of 20 in control logic; the four survivors are proved by k-induction to change no output (`make formal-mutants`) | `476ed09`, `b124ec4` |
 
 There is one level, so the flat timing of the block is the level's own timing.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table
-(`doc/design_review.rst`), the reference model and its test, the RTL of every unit at full size, the testbench
-(12 runs, all passing), coverage and mutants, the constraints of both modes, the flow from synthesis to GDS and the
-hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC), `make signoff`, and the project checks
-(floorplan, SLVT share, clock tree report, SRAM power, scan shift, four-state reset, congestion map, IR feed
-points). The whole sign-off run in both modes was made on route-2 (`runs/reports/signoff-route-2.txt`, figures in
-`runs/signoff.csv`): 24 checks pass, among them DRC, LVS, IR, power, equivalence and gate simulation.
-The RTL is frozen at commit `e4d6a1c`, the last RTL change: 98,463 cells after synthesis, a core of
-228.096 x 190.080 um and a die of 232.416 x 194.400 um (45,182 um2). A later RTL change needs a reason from a
-report, a review or a failing test, and CI runs coverage on every commit.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review with S6 settled
+(`doc/design_review.rst`), the reference model and its test, the RTL, the testbench (12 runs, all passing, with the
+commit point and TREADY checked directly), coverage, mutants and the proofs of the four survivors, the constraints of
+both modes, the flow from synthesis to GDS and the hand-off views, the ECO stage's cause of failure (the extraction
+rewrote the routed wires; it now runs in a session of its own), the planned size (about 100,000 cells), the SRAM
+power for IR by construction, and the floorplan check with the scan chains.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- setup -7.2 ps at SS, hold -9.5 ps at FF, 30 slew misses and 2 clock-slew misses on route-2. The ECO stage
-  (`flow/eco.tcl`) repairs them with 73 cells on extracted parasitics, but its router run on the repaired database
-  ended in a segmentation fault (`runs/route.rst`), so `make` builds the final stage from `8_route.odb` unless
-  `ECO=1` is given. The clock-slew pins were not traced.
-- three router spacing markers against the keep-out's routing obstruction, which the same ECO reroutes. Halo rows
-  around the keep-out did not remove them. The kit's DRC deck on the GDS finds nothing there, since the obstruction
-  is not drawn.
-- u_cb_win's SRAM power, 2 uW under the 3 mW that the requirements give for IR analysis.
-- the cell count, which is twice the planned 50,000 (`runs/synth-sizing.rst`).
-- two surviving control mutants in `mctf_sad_engine` (lines 494 and 521), which need a sharper test.
-- the payload outputs (m_axis_tdata, m_axis_tuser, mv_data, apb_prdata) are unknown after reset until their first
-  transfer, as `doc/interface.rst` now states. A reset of the m_axis_tuser register would make it known, and is a
-  candidate RTL change for the next layout.
+- the third pass: detailed routing of the new RTL on the new outline, the ECO stage on it (its split into an
+  extraction session and a repair session has not yet run on a routed database), the final stage, the views and the
+  whole sign-off run. Until then the timing, slew, clock-slew and router-marker rows of `signoff/pending` hold the
+  route-2 figures.
+- the hand-off views' own check (`make check-views`) fails on route-2's views: OpenSTA's Liberty model leaves the
+  5% derates out of its setup and hold arcs but keeps them in its clock-to-output arcs, and uses its one late
+  clock-to-output arc for hold, so it is optimistic by up to 34 ps on inputs and more on output hold.
+- the m_axis_tuser reset stays a candidate RTL change; it was not taken, since the payload outputs are specified as
+  unknown until their first transfer.
+- `make signoff` has not yet been run as one command from a clean checkout.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, which is the project's sign-off: only its verdict SIGNOFF
 PASS counts as signed off. The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, the RTL simulation uses
-Verilator 5, and the layout picture uses KLayout's Python module. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and is never copied into the repository.
+Verilator 5, the mutant proofs use SymbiYosys with yices, and the layout picture uses KLayout's Python module. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and is never copied into the
+repository.
 
 ## Use
 
 The test command is `bash .ci/run`. It runs `make ci`, which runs the model test, the sign-off command on lock,
-design, bench, coverage and mutants, the flow through global placement with its checks, the floorplan and SLVT
-checks with their failing cases, the sign-off command's early check on the placed database, the four-state reset
-simulation and the SRAM power check's failing cases.
+design, bench, coverage and mutants, the mutant proofs and their failing case, the flow through detailed placement
+with the floorplan check, the floorplan and SLVT checks with their failing cases, the sign-off command's early check
+on the placed database, the four-state reset simulation and the SRAM power check's failing cases.
 
 | command | what it does |
 |---|---|
-| `make signoff` | the layout through GDS and the views, the whole sign-off run, then the project checks |
-| `make route`, `make final`, `make gds`, `make views` | detailed routing, final database and timing, GDS, hand-off views |
-| `make eco`, `make final ECO=1` | the ECO stage on the routed database, and the final stage from its result (open: its router crashes) |
+| `make signoff` | the layout through the ECO stage, GDS and the views, the whole sign-off run, then the project checks |
+| `make route`, `make eco`, `make final`, `make gds`, `make views` | detailed routing, the ECO stage, final database and timing, GDS, hand-off views |
+| `make final ECO=0` | the final stage straight from the routed database |
+| `make check-views`, `make test-views` | the views against the die, the pin settings and flat timing, and its failing case |
+| `make formal-mutants`, `make test-formal-mutants` | the proofs of the surviving mutants, and their failing case |
 | `make layout-picture` | `runs/mctf_route.png` from the final DEF |
 | `make cts`, `make groute` | clock tree with setup and hold repair, then global routing |
 | `make scan-shift`, `make reset-xsim` | scan shift through every chain of the final netlist, four-state reset simulation |
@@ -108,7 +107,8 @@ simulation and the SRAM power check's failing cases.
 
 Every stage leaves a checkpoint under `build/mctf` and runs again only when the content of its inputs changes.
 `THREADS` sets the thread count of every tool (4 by default, 8 in CI and in `make signoff`); detailed routing and
-the ECO stage always take 12. Detailed routing needs about 39 GB.
+the ECO stage always take 12. Detailed routing needs about 39 GB, and each stage keeps the tool's whole output in its
+log.
 
 ## Contents
 
@@ -117,10 +117,10 @@ the ECO stage always take 12. Detailed routing needs about 39 GB.
 | `rtl/` | the SystemVerilog RTL, one module per file, listed in `rtl/files.f` |
 | `model/` | the reference model |
 | `tb/` | the testbench and the simulation models of the SRAM macros and two kit cells |
-| `tests/` | the model test and the floorplan check's failing case |
+| `tests/` | the model test, the mutant proofs (`tests/formal/`) and the failing cases of the project checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one script per stage, described in `flow/README.md` |
 | `scripts/` | project checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review and verification |
+| `doc/` | specification, interface, design review, verification and integration notes |
 | `runs/` | the table of runs, run records and the layout picture |
