@@ -269,7 +269,9 @@ to one core clock period.
 Clock gates use the kit's ICG cell behind mctf_clock_gate, with scan_en on the test enable. Each register-file row
 is gated by its write enable, and each engine, the noise estimator, the weight unit and the filter has a unit gate.
 Full scan covers every flip-flop except the reset synchronizers and the first stages of the clock-domain
-synchronizers, in eight chains on clk and one on pclk, stitched in placement order.
+synchronizers, in eight chains on clk and one on pclk. The chains are stitched after global placement, with the
+flip-flops of one clock gate kept together and the groups taken in placement order, so that few shift paths run
+between differently gated branches of the clock tree.
 
 Floorplan
 ---------
@@ -298,8 +300,9 @@ buffers on register-file nets join no group and must be free to sit inside it.
 Signals use M2 to M7. The supply grid is M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
 supply pins. M8 and M9 belong to the SoC grid, which connects to the M7 pins where its M8 straps cross them, so IR
 analysis feeds each rail at those crossings. The static drop limit is 3% per rail. The fakeram views already charge
-1.345 pJ on each clock edge plus 0.13 mW of leakage, about 3.0 mW a macro at 1.0625 GHz with free-running clocks,
-which meets the 3 mW estimate of a 256x128 macro and is 1 mW above that of a 256x64 macro, so the IR run uses the
-views' own power.
+1.345 pJ on each clock edge plus 0.13 mW of leakage, about 3.0 mW a macro at 1.0625 GHz with free-running clocks. On
+a quiet workload that came out just under 3 mW for one macro, so the IR run adds the estimates of 3 mW (256x128) and
+2 mW (256x64) to each macro's own power. Every macro then carries at least its estimate, and the analysis is about
+22 mW pessimistic.
 
 Cells are LVT, with SLVT for at most 28% of cells. Flip-flops and clock buffers stay LVT.
