@@ -145,3 +145,13 @@ blocked over the keep-out box exactly, as in route-2. Since route-2 reached its 
 route-1 spent 54 more passes on the same three, the router again stops after pass 16, and the ECO stage routes the
 nets at any marker left without a pass limit.
 
+
+place-5 to groute-5
+-------------------
+
+With the keep-out's obstructions back on the exact box (commit ``e0ac61b``), ``make groute THREADS=12`` rebuilt the
+layout from the floorplan. Placement and the tree came out as in place-4 and cts-4 (the obstructions change only
+routing): -13.3 ps at placement with ideal clocks, +6.7 ps setup and +6.4 ps hold at FF after the tree, 5,544 hold
+buffers, 82 skew buffers on 41 leaves. groute-5 read -54.1 ps before repair and -14.5 ps (TNS -50.9 ps) after it, on
+the same m_axis_tready paths as groute-4, with hold at FF at +5.0 ps and no overflow. Detailed routing (route-4) was
+started on it at 21:28.
