@@ -155,3 +155,12 @@ routing): -13.3 ps at placement with ideal clocks, +6.7 ps setup and +6.4 ps hol
 buffers, 82 skew buffers on 41 leaves. groute-5 read -54.1 ps before repair and -14.5 ps (TNS -50.9 ps) after it, on
 the same m_axis_tready paths as groute-4, with hold at FF at +5.0 ps and no overflow. Detailed routing (route-4) was
 started on it at 21:28.
+
+Scan shift on cts-5
+~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-cts`` on ``6_cts.odb`` of the new netlist (94 s of simulation, 3,488 shift cycles) shifted every
+chain with its traced length and polarity: eight clk chains of 1,679 or 1,680 flops (inverted where the length is
+odd) and 436 on pclk. It still reports FAIL on each chain, because at this stage every ``scan_out`` net also keeps the
+tie cell and buffer of the synthesized netlist as a second driver, which the route stage removes (route-2's final
+netlist passed the same check). The check was run again on the final netlist only in the second pass.
