@@ -13,34 +13,34 @@ windows in the north row, staging, chroma windows and output buffer in the south
 and 55% up. The register-file region lies below the keep-out; `runs/mctf_place.png` shows it with the placed cells.
 
 **The block is not signed off.** The last whole sign-off run (route-2) ended in SIGNOFF FAIL. Since then the RTL
-has changed (commit `476ed09`) and the outline was resized within its locked range, and the third layout pass that
-carries those changes had reached global routing when these figures were written. Its routed database, ECO, views
-and sign-off run are the next work.
+has changed (commit `476ed09`) and the outline was resized within its locked range. The third layout pass that
+carries those changes was in detailed routing (route-4, on groute-5) when these figures were written. Its routed
+database, ECO, views and sign-off run are the next work.
 
 ## Targets and results
 
 Function figures come from the sign-off command's bench, coverage and mutant checks on RTL `476ed09` with the
 testbench of `f257b04`, and from the proofs of `b124ec4`. Layout figures of the third pass come from the runs in
-`runs/runs.rst` and `runs/closure.rst` (flow of `df7a9ed` for place-4 to groute-4, of `e0ac61b` for the runs after
-them). Figures marked route-2 come from the second pass on RTL `e4d6a1c` and the old outline (flow of `da1e230`, final
+`runs/runs.rst` and `runs/closure.rst` (flow of `df7a9ed` for place-4 to groute-4, of `e0ac61b` for place-5 to groute-5, which
+differ from them only in the keep-out's routing obstructions). Figures marked route-2 come from the second pass on RTL `e4d6a1c` and the old outline (flow of `da1e230`, final
 stage and the whole sign-off run by `485a6dd`, `runs/route.rst`), and will be replaced by the third pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) at SS | groute-4: -14.6 ps setup at SS (TNS -51.9 ps) after repair, +5.0 ps hold at FF; route-2 missed the sign-off command by -7.2 ps setup at SS and -9.5 ps hold at FF | groute-4; route-2 sign-off run |
+| core clock | 941 ps (1.0625 GHz) at SS | groute-5: -14.5 ps setup at SS (TNS -50.9 ps) after repair, +5.0 ps hold at FF; route-2 missed the sign-off command by -7.2 ps setup at SS and -9.5 ps hold at FF | groute-5; route-2 sign-off run |
 | register-file read | one cycle | +329 to +454 ps at placement with the one-hot selects (-7.2 ps at route-2 with the binary select) | place-4, `scripts/regfile_read_slack.tcl` |
 | APB clock | 5 ns, asynchronous | met | route-2 sign-off run |
-| clock tree | built, LVT | cts-4: clk 400 to 541 ps at SS (mean 444), pclk 154 to 168 ps; 5,544 hold buffers (cts-2: 6,784); route-2 missed clock slew at 2 of 13,574 pins (106 ps against 60), since fixed in `flow/cts.tcl` and not yet measured | cts-4; route-2 sign-off run |
-| routability | no overflow, no DRC | groute-4 without overflow on M2 to M7 (M3 at 31%); route-2 left 3 spacing markers against the keep-out's obstruction, which the ECO stage now reroutes; route-3 stalled at the keep-out (`runs/closure.rst`) | groute-4, route-2, route-3 |
+| clock tree | built, LVT | cts-5: clk 400 to 541 ps at SS (mean 444), pclk 154 to 168 ps; 5,544 hold buffers (cts-2: 6,784); route-2 missed clock slew at 2 of 13,574 pins (106 ps against 60), since fixed in `flow/cts.tcl` and not yet measured | cts-5; route-2 sign-off run |
+| routability | no overflow, no DRC | groute-5 without overflow on M2 to M7 (M3 at 31%); route-2 left 3 spacing markers against the keep-out's obstruction, which the ECO stage now reroutes; route-3 stalled at the keep-out (`runs/closure.rst`) | groute-5, route-2, route-3 |
 | electrical | Liberty and SDC limits | route-2: 30 slew pins over 320 ps by at most 20 ps; the margin at global route is now 20% | route-2 sign-off run |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
 | cell count | about 100,000 synthesized cells (`doc/plan.rst`) | 97,420 after synthesis | synth, `476ed09` |
-| outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-4 |
-| keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-4 |
-| register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-4 |
-| pin edges | input west, outputs east, APB south | as specified | floorplan check on place-4 |
-| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate, traced by the floorplan check; route-2's final netlist shifted through every chain | place-4; route-2 |
-| SLVT share | at most 28% of cells | 20.2% of the placed cells | place-4 |
+| outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-5 |
+| keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-5 |
+| register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-5 |
+| pin edges | input west, outputs east, APB south | as specified | floorplan check on place-5 |
+| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate, traced by the floorplan check; every chain of cts-5 shifts with its traced length and polarity, though the check still fails there on the nine `scan_out` nets that keep a second driver until the route stage removes it; route-2's final netlist passed | place-5, cts-5; route-2 |
+| SLVT share | at most 28% of cells | 20.2% of the placed cells | place-5 |
 | static IR drop | 3% per rail | route-2: 0.79% on VDD and 0.83% on VSS, with the SRAMs at their view power only | route-2 sign-off run |
 | SRAM power for IR (R10) | at least 3 mW (256x128) and 2 mW (256x64) | the IR analysis now adds these figures to each macro's view power, about 22 mW of pessimism; `make check-sram-power` passes on a power run of the route-2 netlist (u_cb_win charged 5.998 mW) | power run on route-2 |
 | power | no limit in the requirements | 60.9 mW at TT on the workload run, 24.2 mW of it in the SRAMs (82.9 mW with the added SRAM figures) | route-2 sign-off run |
