@@ -53,27 +53,27 @@ run measures it over a full row and the start of the next.
 Units
 -----
 
-================  ==========================  ===================================================================
-instance          module                      function
-================  ==========================  ===================================================================
-u_axis_in         mctf_axis_in                decodes TDEST, counts and checks beats, writes staging and windows
-u_sequencer       mctf_sequencer              block pipeline, slot rings, block records, memory port arbitration
-u_regfile         mctf_regfile                16 x 128 bits in flip-flops, 1 write and 5 read ports, row clock gates
-u_engine[0..3]    mctf_sad_engine             window read sequencer, alignment shifter, 32 absolute differences,
-                                              two adder trees, 17 accumulators, running minimum
-u_noise           mctf_noise_est              Laplacian of the center block through read port 4
-u_weight          mctf_weight_unit            table index, 64-entry table, weight sum, normalized reciprocal
-(in u_weight)     mctf_divider                sequential divider, one quotient bit a cycle
-u_filter          mctf_filter,                FILTER_LANES lanes, one output pixel a lane a cycle
+================  ============================  ===================================================================
+instance          module                        function
+================  ============================  ===================================================================
+u_axis_in         mctf_axis_in                  decodes TDEST, counts and checks beats, writes staging and windows
+u_sequencer       mctf_sequencer                block pipeline, slot rings, block records, memory port arbitration
+u_regfile         mctf_regfile                  16 x 128 bits in flip-flops, 1 write and 5 read ports, row clock gates
+u_engine[0..3]    mctf_sad_engine               window read sequencer, alignment shifter, 32 absolute differences,
+                                                two adder trees, 17 accumulators, running minimum
+u_noise           mctf_noise_est                Laplacian of the center block through read port 4
+u_weight          mctf_weight_unit              table index, 64-entry table, weight sum, normalized reciprocal
+(in u_weight)     mctf_divider                  sequential divider, one quotient bit a cycle
+u_filter          mctf_filter,                  FILTER_LANES lanes, one output pixel a lane a cycle
                   mctf_filter_lane
-u_axis_out        mctf_axis_out               output buffer to m_axis
-u_mv_out          mctf_mv_out                 motion records to mv
-u_apb             mctf_apb                    shadow and active registers, commit handshake, status
-wrappers          mctf_sram_256x128,          kit macros and cells behind one interface each
+u_axis_out        mctf_axis_out                 output buffer to m_axis
+u_mv_out          mctf_mv_out                   motion records to mv
+u_apb             mctf_apb                      shadow and active registers, commit handshake, status
+wrappers          mctf_sram_256x128,            kit macros and cells behind one interface each
                   mctf_sram_256x64,
                   mctf_clock_gate, mctf_sync,
                   mctf_reset_sync
-================  ==========================  ===================================================================
+================  ============================  ===================================================================
 
 The sizing parameter is FILTER_LANES, accepted from 1 to 4. The first full synthesis, with two lanes, and a second
 one with a single lane counted the cells by unit. One lane came nearest the first estimate of 50,000 cells and
@@ -227,18 +227,18 @@ Port priorities
 
 Each macro has one port, and its users are served in a fixed order of priority:
 
-================  =====================  =======================  ===================
-macro             first                  second                   third
-================  =====================  =======================  ===================
-u_luma_win[k]     engine k reads         filter reads             input writes
-u_cb_win, u_cr_win  filter reads         input writes
-u_stage           register-file load     filter reads             input writes
-u_outbuf          filter writes          m_axis reads
-================  =====================  =======================  ===================
+==================  =====================  =======================  ===================
+macro               first                  second                   third
+==================  =====================  =======================  ===================
+u_luma_win[k]       engine k reads         filter reads             input writes
+u_cb_win, u_cr_win  filter reads           input writes
+u_stage             register-file load     filter reads             input writes
+u_outbuf            filter writes          m_axis reads
+==================  =====================  =======================  ===================
 
 The engine never waits, so the search time is fixed. It reads about 270 words in some 800 cycles and never more
-than three in a row, so the other users are served within a few cycles. A window slot is never read while it is being written, because strips
-go only into free slots and a block is searched only when it is complete.
+than three in a row, so the other users are served within a few cycles. A window slot is never read while it is
+being written, because strips go only into free slots and a block is searched only when it is complete.
 
 Clocks, resets and modes
 ------------------------
