@@ -164,3 +164,21 @@ chain with its traced length and polarity: eight clk chains of 1,679 or 1,680 fl
 odd) and 436 on pclk. It still reports FAIL on each chain, because at this stage every ``scan_out`` net also keeps the
 tie cell and buffer of the synthesized netlist as a second driver, which the route stage removes (route-2's final
 netlist passed the same check). The check was run again on the final netlist only in the second pass.
+
+route-4
+-------
+
+route-4 on groute-5 (``make route``, 12 threads) ran from 21:28 to 23:18, 1 hour 45 minutes in the router (route-2:
+1 hour 20 minutes, with 6,784 hold buffers from the tree against 5,544 here), at a peak of 38.8 GB. It stopped after
+pass 16 with two markers, both beside the keep-out's west side::
+
+    Completing 100% with 25654 violations.   (pass 0)
+    Completing 100% with 4320 violations.    (pass 1)
+    Completing 100% with 87 violations.      (pass 4)
+    Completing 100% with 4 violations.       (pass 8)
+    Completing 100% with 2 violations.       (pass 16)
+
+    violation type: Metal Spacing   net _006606_ against the keep-out's obstruction, M2, (83.255, 110.232)
+    violation type: Metal Spacing   net _041101_ against VDD, M3, (83.697, 95.293)
+
+The ECO stage, the final stage, the views and the sign-off run of route-4 had not run when this record was written.

@@ -14,8 +14,8 @@ and 55% up. The register-file region lies below the keep-out; `runs/mctf_place.p
 
 **The block is not signed off.** The last whole sign-off run (route-2) ended in SIGNOFF FAIL. Since then the RTL
 has changed (commit `476ed09`) and the outline was resized within its locked range. The third layout pass that
-carries those changes was in detailed routing (route-4, on groute-5) when these figures were written. Its routed
-database, ECO, views and sign-off run are the next work.
+carries those changes is routed (route-4: two markers left beside the keep-out). Its ECO, final stage, views and
+sign-off run are the next work.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ stage and the whole sign-off run by `485a6dd`, `runs/route.rst`), and will be re
 | register-file read | one cycle | +329 to +454 ps at placement with the one-hot selects (-7.2 ps at route-2 with the binary select) | place-4, `scripts/regfile_read_slack.tcl` |
 | APB clock | 5 ns, asynchronous | met | route-2 sign-off run |
 | clock tree | built, LVT | cts-5: clk 400 to 541 ps at SS (mean 444), pclk 154 to 168 ps; 5,544 hold buffers (cts-2: 6,784); route-2 missed clock slew at 2 of 13,574 pins (106 ps against 60), since fixed in `flow/cts.tcl` and not yet measured | cts-5; route-2 sign-off run |
-| routability | no overflow, no DRC | groute-5 without overflow on M2 to M7 (M3 at 31%); route-2 left 3 spacing markers against the keep-out's obstruction, which the ECO stage now reroutes; route-3 stalled at the keep-out (`runs/closure.rst`) | groute-5, route-2, route-3 |
+| routability | no overflow, no DRC | groute-5 without overflow on M2 to M7 (M3 at 31%); route-4 left 2 spacing markers beside the keep-out's west side after pass 16 (route-2: 3), which the ECO stage routes again; route-3 stalled at the keep-out (`runs/closure.rst`) | groute-5, route-4, route-3 |
 | electrical | Liberty and SDC limits | route-2: 30 slew pins over 320 ps by at most 20 ps; the margin at global route is now 20% | route-2 sign-off run |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
 | cell count | about 100,000 synthesized cells (`doc/plan.rst`) | 97,420 after synthesis | synth, `476ed09` |
@@ -61,9 +61,8 @@ rewrote the routed wires; it now runs in a session of its own), the planned size
 power for IR by construction, and the floorplan check with the scan chains.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- the third pass: detailed routing of the new RTL on the new outline, the ECO stage on it (its split into an
-  extraction session and a repair session has not yet run on a routed database), the final stage, the views and the
-  whole sign-off run. Until then the timing, slew, clock-slew and router-marker rows of `signoff/pending` hold the
+- the third pass after detailed routing: the ECO stage on route-4 (its split into an extraction session and a
+  repair session has not yet run on a routed database), the final stage, the views and the whole sign-off run. Until then the timing, slew, clock-slew and router-marker rows of `signoff/pending` hold the
   route-2 figures.
 - the hand-off views' own check (`make check-views`) fails on route-2's views: OpenSTA's Liberty model leaves the
   5% derates out of its setup and hold arcs but keeps them in its clock-to-output arcs, and uses its one late
