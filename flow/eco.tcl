@@ -65,9 +65,16 @@ foreach line [split [read $stream] \n] {
   }
 }
 close $stream
-puts "eco: [llength $marker_nets] nets at router markers: $marker_nets"
-# The report escapes brackets; names are compared without the escapes
-set marker_names [lmap name $marker_nets {string map {\\ {}} $name}]
+# The report escapes brackets; names are compared without the escapes. A supply net at a marker keeps
+# its special wires, and the signal net beside it is routed again.
+set marker_names {}
+foreach name $marker_nets {
+  set name [string map {\\ {}} $name]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+  lappend marker_names $name
+}
+puts "eco: [llength $marker_nets] nets at router markers ($marker_nets), [llength $marker_names] signal nets routed again"
 
 # Nothing to mend: the routed database passes through unchanged
 set ss_setup [sta::worst_slack_scene [sta::find_scene ss] max]
