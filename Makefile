@@ -33,7 +33,7 @@ route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_1_eco.odb
 final: $(BUILD)/reports/9_final_ss.rpt $(BUILD)/reports/9_final_ff.rpt
 gds: $(BUILD)/9_final.gds
-views: $(addprefix $(BUILD)/views/mctf,.lef .v .spef .sdc _ss.lib _ff.lib)
+views: $(addprefix $(BUILD)/views/mctf,.lef .v .spef .sdc _ss.lib _ff.lib _ss_min.lib _ff_min.lib)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sha256 of the inputs and is rewritten only when that list changes, so a
@@ -89,8 +89,8 @@ $(STAMPS)/final_timing.sha: $(BUILD)/9_final.spef FORCE
 $(STAMPS)/gds.sha: $(BUILD)/9_final.spef FORCE
 	$(call content_stamp,$(BUILD)/9_final.def $(BUILD)/reports/9_final_cuts.rpt flow/gds.py)
 
-$(STAMPS)/views.sha: $(BUILD)/9_final.spef FORCE
-	$(call content_stamp,$(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/views.tcl constraints/func.sdc flow/settings.tcl)
+$(STAMPS)/views.sha: $(BUILD)/9_final.spef $(BUILD)/reports/9_final_ss.rpt $(BUILD)/reports/9_final_ff.rpt FORCE
+	$(call content_stamp,$(BUILD)/9_final.odb $(BUILD)/9_final.spef $(BUILD)/reports/9_final_ss_clock_ports.txt $(BUILD)/reports/9_final_ff_clock_ports.txt flow/views.tcl constraints/func.sdc flow/settings.tcl)
 
 # Stages
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -151,6 +151,10 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds.sha
 $(BUILD)/views/mctf_%.lib: $(STAMPS)/views.sha
 	CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }
 
+# The early library of each corner comes from the same session as the late one
+$(BUILD)/views/mctf_%_min.lib: $(BUILD)/views/mctf_%.lib
+	@test -f $@
+
 $(BUILD)/views/mctf.lef: $(BUILD)/9_final.spef
 	@mkdir -p $(@D)
 	cp $(BUILD)/9_final.lef $@
@@ -173,14 +177,14 @@ $(BUILD)/views/mctf.sdc: $(BUILD)/reports/9_final_ss.rpt
 
 # Hand-off views against the final layout: the LEF against the die and the pin settings, and each Liberty
 # model's port slack against flat timing at its corner (four sessions, 4 threads, about 3 minutes)
-check-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib)
+check-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib _ss_min.lib _ff_min.lib)
 	WORK=$(BUILD)/check_views LAYOUT_DB=$(BUILD)/9_final.odb SPEF=$(BUILD)/9_final.spef VIEWS=$(BUILD)/views \
 	  $(OPENROAD) scripts/check_views.tcl > $(BUILD)/check_views.log 2>&1 \
 	  || { grep -E '^FAIL|worst slack|Error' $(BUILD)/check_views.log; exit 1; }
 	@grep -E 'worst slack|^check_views' $(BUILD)/check_views.log
 
 # Failing case: the views with a taller LEF, a pin on the wrong edge and a slower SS clock-to-output arc (about 3 minutes)
-test-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib)
+test-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib _ss_min.lib _ff_min.lib)
 	bash tests/cases/views/run.sh $(BUILD)
 
 # Checks

@@ -61,6 +61,20 @@ if {[llength $unannotated]} {
   error "[llength $unannotated] drivers without parasitics, the first [lindex $unannotated 0]"
 }
 
+# Slew at the clock ports behind the constraints' driving cell, in ps. The views are written
+# without drivers and take these as their clock transition.
+set slews [open $reports/9_final_${corner}_clock_ports.txt w]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        puts $slews [list [get_full_name $port] $side $edge [get_property $port slew_${side}_$edge]]
+      }
+    }
+  }
+}
+close $slews
+
 # Slack summary, then the worst paths of the check that binds at this corner, in ps
 set scene [sta::find_scene $corner]
 set report $reports/9_final_$corner.rpt

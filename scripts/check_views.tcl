@@ -117,12 +117,15 @@ if {$step eq "model"} {
   foreach lib [corner_libs $corner] {
     read_liberty $lib
   }
-  read_liberty $::env(LIBERTY)
+  # Late and early models, as the top reads them
+  read_liberty -max $::env(LIBERTY)
+  read_liberty -min $::env(LIBERTY_MIN)
 
-  set cell [get_lib_cells */$design]
-  if {[llength $cell] != 1} {
-    error "$::env(LIBERTY) has no cell $design"
+  set cells [get_lib_cells */$design]
+  if {[llength $cells] != 2} {
+    error "$::env(LIBERTY) and $::env(LIBERTY_MIN) do not have one cell $design each"
   }
+  set cell [lindex $cells 0]
   set names {}
   set declarations {}
   set connections {}
@@ -147,8 +150,8 @@ if {$step eq "model"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   # The model's arcs were written under the same derates, so its own arcs are not derated twice
-  set_timing_derate -early 1.0 -cell_delay $cell
-  set_timing_derate -late 1.0 -cell_delay $cell
+  set_timing_derate -early 1.0 -cell_delay $cells
+  set_timing_derate -late 1.0 -cell_delay $cells
 
   reference_arrivals $work/model_$corner
   port_slacks $work/model_$corner.txt
@@ -175,15 +178,16 @@ foreach variable {LAYOUT_DB SPEF VIEWS} {
 set views $::env(VIEWS)
 set corners {ss ff}
 set lef $views/$design.lef
-foreach file [concat $lef [lmap corner $corners {file join $views ${design}_$corner.lib}]] {
+foreach file [concat $lef [lmap corner $corners {file join $views ${design}_$corner.lib}] \
+  [lmap corner $corners {file join $views ${design}_${corner}_min.lib}]] {
   if {![file exists $file]} {
     error "check_views: $file is missing"
   }
 }
 file mkdir $work
 # The views are written without input drivers, so the clock port's slew into the first tree
-# buffer is missing from every model arc. That alone puts the faithful arcs up to 8 ps from the
-# layout at SS, so the tolerance is 10 ps.
+# buffer is missing from every model arc. That alone puts the pclk arcs 8 to 10 ps from the
+# layout at SS, close to the 10 ps tolerance.
 set tolerance [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 10.0}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -223,7 +227,8 @@ proc wait_sessions {} {
 set started [clock seconds]
 foreach corner $corners {
   start_session model_$corner {sta -no_init -no_splash -exit} model \
-    [list CORNER $corner LIBERTY [file normalize $views/${design}_$corner.lib]]
+    [list CORNER $corner LIBERTY [file normalize $views/${design}_$corner.lib] \
+      LIBERTY_MIN [file normalize $views/${design}_${corner}_min.lib]]
 }
 
 # LEF abstract against the die and pins of the layout

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Copy of the hand-off views with the LEF 1.08 um taller, s_axis_tvalid moved to the east edge and the SS
-clock-to-output arc of m_axis_tdata[5] 50 ps slower."""
+"""Copy of the hand-off views with the LEF 1.08 um taller, s_axis_tvalid moved to the east edge, the SS
+clock-to-output arc of m_axis_tdata[5] 50 ps slower and the FF early clock-to-output arc of m_axis_tdata[9]
+50 ps faster."""
 
 import re
 import shutil
@@ -9,7 +10,7 @@ from pathlib import Path
 
 source, target = Path(sys.argv[1]), Path(sys.argv[2])
 target.mkdir(parents=True, exist_ok=True)
-for name in ('mctf.lef', 'mctf_ss.lib', 'mctf_ff.lib'):
+for name in ('mctf.lef', 'mctf_ss.lib', 'mctf_ff.lib', 'mctf_ss_min.lib', 'mctf_ff_min.lib'):
     shutil.copy(source / name, target / name)
 
 
@@ -36,20 +37,24 @@ lef = lef[:pin.start()] + moved + lef[pin.end():]
 print(f'LEF: height {height:g} -> {height + 1.08:g} um, s_axis_tvalid moved to x = {width - depth:g} to {width:g} um')
 
 # Liberty
-liberty = (target / 'mctf_ss.lib').read_text()
-arc = re.search(r'pin\("m_axis_tdata\[5\]"\) \{.*?timing_type : rising_edge;(.*?)\n      \}', liberty, re.S)
-if not arc:
-    fail('no clock-to-output arc on m_axis_tdata[5] in mctf_ss.lib')
+def shift_arc(name, port, delta):
+    liberty = (target / name).read_text()
+    pattern = r'pin\("' + re.escape(port) + r'"\) \{.*?timing_type : rising_edge;(.*?)\n      \}'
+    arc = re.search(pattern, liberty, re.S)
+    if not arc:
+        fail(f'no clock-to-output arc on {port} in {name}')
+
+    def shifted(match):
+        values = ','.join(f'{float(value) + delta:.5f}' for value in match.group(2).split(','))
+        return f'{match.group(1)}values("{values}")'
+
+    body = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)', shifted, arc.group(1))
+    if body == arc.group(1):
+        fail(f'no delay table changed on {port} in {name}')
+    liberty = liberty[:arc.start(1)] + body + liberty[arc.end(1):]
+    (target / name).write_text(liberty)
+    print(f'{name}: clock-to-output of {port} {abs(delta):g} ps {"slower" if delta > 0 else "faster"}')
 
 
-def slower(match):
-    values = ','.join(f'{float(value) + 50:.5f}' for value in match.group(2).split(','))
-    return f'{match.group(1)}values("{values}")'
-
-
-body = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)', slower, arc.group(1))
-if body == arc.group(1):
-    fail('no delay table changed on m_axis_tdata[5]')
-liberty = liberty[:arc.start(1)] + body + liberty[arc.end(1):]
-(target / 'mctf_ss.lib').write_text(liberty)
-print('mctf_ss.lib: clock-to-output of m_axis_tdata[5] 50 ps slower')
+shift_arc('mctf_ss.lib', 'm_axis_tdata[5]', 50)
+shift_arc('mctf_ff_min.lib', 'm_axis_tdata[9]', -50)

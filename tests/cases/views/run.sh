@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# check_views must reject a LEF of the wrong size, a pin on the wrong edge and a slower clock-to-output arc
+# check_views must reject a LEF of the wrong size, a pin on the wrong edge, a slower late clock-to-output arc
+# and a faster early one
 set -euo pipefail
 build=${1:?usage: run.sh BUILD [WORK]}
 work=${2:-$build/tests/views}
@@ -22,7 +23,8 @@ failed=0
 for pattern in \
   '^FAIL LEF size ' \
   '^FAIL LEF pins on their edge and layer, misplaced 1: s_axis_tvalid' \
-  '^FAIL ss m_axis_tdata setup: .* at m_axis_tdata\[5\]$'; do
+  '^FAIL ss m_axis_tdata setup: .* at m_axis_tdata\[5\]$' \
+  '^FAIL ff m_axis_tdata hold: .* at m_axis_tdata\[9\]$'; do
   if grep -q "$pattern" "$work/check.log"; then
     grep "$pattern" "$work/check.log"
     passed=$((passed + 1))
