@@ -76,12 +76,118 @@ foreach name $marker_nets {
 }
 puts "eco: [llength $marker_nets] nets at router markers ($marker_nets), [llength $marker_names] signal nets routed again"
 
+# Clock pins over the slew limit
+# The limit is 60 ps at TT, and on the leaf nets the SS slew reads about 1.45 times the TT
+# figure, so a leaf buffer is upsized when a register's clock pin passes 75 ps at SS.
+set clock_slew_limit 75.0
+set stronger_buffer {
+  BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+proc net_driver {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach load [get_pins -quiet -of_objects $net] {
+    if {[get_property $load direction] eq "output"} {
+      return $load
+    }
+  }
+  return ""
+}
+set slow_leaves {}
+foreach clock_pin [all_registers -clock_pins] {
+  set slew [get_property $clock_pin slew_max_rise]
+  if {$slew eq "" || $slew <= $clock_slew_limit} continue
+  set driver [net_driver $clock_pin]
+  if {$driver eq ""} continue
+  set leaf [get_full_name [$driver instance]]
+  set master [get_property [$driver instance] ref_name]
+  if {![dict exists $stronger_buffer $master]} {
+    puts "eco: [get_full_name $clock_pin] at [format %.1f $slew] ps behind $leaf ($master), which has no stronger size here"
+    continue
+  }
+  dict set slow_leaves $leaf [dict get $stronger_buffer $master]
+  puts "eco: [get_full_name $clock_pin] at [format %.1f $slew] ps at SS, $leaf $master to [dict get $stronger_buffer $master]"
+}
+
+# Late port registers
+# Registers at the ports must see the clock within 5% of the period of the mean at the others.
+# A port register deep in a late gated branch is moved up that branch, onto the first buffer
+# input net that sees the clock no later than the mean. The flow's own measure (late derated
+# arrival on OpenRCX parasitics) read 102.5 ps at u_engine[1].word2[55] where the sign-off
+# command read 66.8 ps, so registers move from 1.5 times the limit in this measure. Only
+# buffers are passed, never a clock gate or an inverter, so the register keeps its own clock.
+proc port_registers {} {
+  set registers {}
+  set clock_ports [get_ports {clk pclk rst_n presetn scan_en test_mode}]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact [lmap p $clock_ports {get_full_name $p}] [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  dict keys $registers
+}
+set arrivals {}
+foreach name [port_registers] {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq ""} continue
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] != 1} continue
+  dict lappend arrivals [get_name $clocks] [list $clock_pin [get_property $clock_pin arrival_max_rise]]
+}
+set moved_clock_pins {}
+dict for {clock entries} $arrivals {
+  set period [get_property [get_clocks $clock] period]
+  set limit [expr {0.05 * $period}]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  puts "eco: $clock [llength $entries] port registers, mean clock arrival [format %.1f $mean] ps"
+  foreach entry $entries {
+    lassign $entry clock_pin arrival
+    if {$arrival - $mean <= 1.5 * $limit} continue
+    set target ""
+    set pin $clock_pin
+    while {[set driver [net_driver $pin]] ne ""} {
+      set master [get_property [$driver instance] ref_name]
+      if {![string match BUF* $master]} break
+      set input [get_pins [get_full_name [$driver instance]]/A]
+      if {[get_property $input arrival_max_rise] <= $mean} {
+        set target [$input net]
+        break
+      }
+      set pin $input
+    }
+    if {$target eq ""} {
+      puts "eco: [get_full_name $clock_pin] [format %+.1f [expr {$arrival - $mean}]] ps, no buffer input at the mean on its branch"
+      continue
+    }
+    dict set moved_clock_pins $clock_pin $target
+    puts "eco: [get_full_name $clock_pin] [format %+.1f [expr {$arrival - $mean}]] ps, moves to [get_full_name $target]"
+  }
+}
+
 # Nothing to mend: the routed database passes through unchanged
 set ss_setup [sta::worst_slack_scene [sta::find_scene ss] max]
 set ff_hold [sta::worst_slack_scene [sta::find_scene ff] min]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $slew_misses slew misses"
-if {$ss_setup >= 0 && $ff_hold >= 0 && $slew_misses == 0 && ![llength $marker_nets]} {
+if {$ss_setup >= 0 && $ff_hold >= 0 && $slew_misses == 0 && ![llength $marker_nets] &&
+    ![dict size $slow_leaves] && ![dict size $moved_clock_pins]} {
   puts "eco: timing met and no markers, database unchanged"
   write_db $build/8_1_eco.odb
   close [open $build/8_1_eco_unchanged w]
@@ -120,6 +226,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock fixes, ahead of repair so that it sees the new arrivals
+dict for {leaf master} $slow_leaves {
+  replace_cell [get_cells $leaf] $master
+}
+dict for {clock_pin target} $moved_clock_pins {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set net [sta::sta_to_db_net $target]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "clock fix: [get_full_name $clock_pin] or [get_full_name $target] is not in the database"
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
 # Small margins: the flow's extraction equalled the sign-off command's on an earlier block, and each
 # repaired endpoint costs routing
 set setup_margin 5
