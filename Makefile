@@ -173,6 +173,17 @@ $(BUILD)/views/mctf.sdc: $(BUILD)/reports/9_final_ss.rpt
 	@mkdir -p $(@D)
 	cp $(BUILD)/9_final_ss.sdc $@
 
+.PHONY: integration-figures
+
+# Clock latency, port register latency and leakage of the final layout for doc/integration.rst
+# (six sessions one at a time, about 6 minutes)
+integration-figures: $(BUILD)/9_final.odb $(BUILD)/9_final.spef $(addprefix $(BUILD)/views/mctf,_ss.lib _ff.lib _ss_min.lib _ff_min.lib)
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DB=$(BUILD)/9_final.odb SPEF=$(BUILD)/9_final.spef VIEWS=$(BUILD)/views REPORT=$(BUILD)/reports/integration_figures.rpt \
+	  $(OPENROAD) scripts/integration_figures.tcl > $(BUILD)/reports/integration_figures.log 2>&1 \
+	  || { tail -5 $(BUILD)/reports/integration_figures.log; exit 1; }
+	@cat $(BUILD)/reports/integration_figures.rpt
+
 .PHONY: check-views test-views
 
 # Hand-off views against the final layout: the LEF against the die and the pin settings, and each Liberty

@@ -7,14 +7,12 @@ the two clocks are asynchronous. The block has clock gating and full scan in nin
 SoC needs to place, connect, clock, supply and test it. What is seen at the ports and registers is specified in
 :doc:`interface`.
 
-The block is not signed off. The last whole sign-off run was made on route-2, the second layout pass of RTL
-``e4d6a1c`` on the old outline, and it ended in SIGNOFF FAIL on routing, slack, clocks and electrical. Every miss is
-listed under Open items. The third layout pass carries RTL ``476ed09`` on a slightly smaller outline. Its placement
-and routing are running now, and it has no final database, views or sign-off run yet.
-
-Outline, keep-out, pins, supply pins, scan chains and the behavior at the ports are those of the third pass.
-Timing, clock latency, IR drop, power, leakage and the views still come from route-2. Each of these figures names a
-route-2 run, and all of them will be replaced once the third pass has been through sign-off.
+The block is not signed off. The last whole sign-off run was made on eco-1, the ECO stage on the third layout pass
+(RTL ``476ed09``), and it ended in SIGNOFF FAIL. The real misses are two clock items, the port skew of clk and the
+clock slew at TT, and both are listed under Open items. Setup, hold, slew, routing, DRC, LVS, IR drop, power and
+equivalence passed. eco-2, the same ECO stage with clock fixes, is running now. Once it has been through the final
+stage and sign-off, its figures replace those of eco-1 on this page, and the derived clock and leakage tables come
+from ``make integration-figures`` on its final database.
 
 Runs
 ----
@@ -32,42 +30,34 @@ Runs
    * - place-4
      - ``476ed09``
      - first placement of the third pass with its floorplan check, by the flow of commit ``df7a9ed``
-   * - cts-4, groute-4
-     - ``476ed09``
-     - clock tree and global route on place-4
    * - place-5
      - ``476ed09``
-     - placement of the third pass that is running now, by the flow of commit ``e0ac61b``, read from its power grid
-       database (``3_pdn.odb``) and its global placement log
+     - placement of the third pass, by the flow of commit ``e0ac61b``, read from its power grid database
+       (``3_pdn.odb``) and its global placement log
    * - reset simulation
      - ``476ed09``
      - four-state reset simulation of the synthesized netlist (``make reset-xsim``)
-   * - route-2
-     - ``e4d6a1c``
-     - detailed routing of the second pass on the old outline, by the flow of commit ``da1e230``
-   * - route-2 final
-     - ``e4d6a1c``
-     - final database, GDS and hand-off views of route-2 (``make final gds views``), by the flow of commit
-       ``485a6dd``
-   * - route-2 sign-off
-     - ``e4d6a1c``
-     - whole sign-off run on the final database of route-2 in both modes
-       (``signoff run signoff/mctf.toml -j 8 --record``), recorded in commit ``c86206f``
-   * - route-2 power
-     - ``e4d6a1c``
-     - the power check of the sign-off command alone on the same database, with the SRAM power of the present
-       power configuration (commit ``7057e19``)
-   * - route-2 checks
-     - ``e4d6a1c``
-     - project checks on the same layout after the sign-off run (``make check-clock-tree``, ``make scan-shift``)
-   * - route-2 latency
-     - ``e4d6a1c``
-     - clock latency of the registers at the ports, an OpenSTA session on the final database and SPEF of route-2
-       with the functional constraints, one corner per session, not part of the flow
-   * - route-2 leakage
-     - ``e4d6a1c``
-     - leakage of the final database of route-2 at SS and TT, an OpenROAD session described under Power and not
-       part of the flow
+   * - route-4
+     - ``476ed09``
+     - detailed routing of the third pass after place-5, 2 router markers left beside the keep-out
+   * - eco-1
+     - ``476ed09``
+     - the ECO stage on route-4 by ``flow/eco.tcl`` of commit ``fa45a9d``, 5 cells added, the nets at the
+       markers routed again, no marker left
+   * - eco-1 final
+     - ``476ed09``
+     - final database, GDS, hand-off views and final timing of eco-1 (``make final gds views``), the views by
+       ``flow/views.tcl`` of commit ``4c25b0a``
+   * - eco-1 sign-off
+     - ``476ed09``
+     - whole sign-off run on the final database of eco-1 in both modes (``make signoff-run``)
+   * - eco-1 views check
+     - ``476ed09``
+     - the views of eco-1 final against flat timing of its layout (``make check-views``)
+   * - eco-1 figures
+     - ``476ed09``
+     - clock latency, latency of the port registers and leakage of eco-1 final
+       (``make integration-figures``, ``scripts/integration_figures.tcl``, one session per corner)
 
 Outline and keep-out
 --------------------
@@ -105,19 +95,15 @@ whole block, the keep-out included.
      - place-5
    * - layers used by the block
      - signal wires on M2 to M7, supply grid up to M7, nothing on M8 or M9
-     - route-2 sign-off
+     - eco-1 sign-off
    * - LEF obstruction
-     - M1 to M7 over (0, 0) to (232.416, 192.371), on the old outline
-     - route-2 final
+     - M1 to M7 over (0, 0) to (232.092, 191.453)
+     - eco-1 final
 
-The die is 0.324 um narrower and 0.810 um lower than that of route-2 (232.416 x 194.400 um), within the die area
-and aspect that are locked for the outline. The keep-out moved with the core, 0.108 um west and 0.270 um south.
-
-Note that route-2's LEF abstract does not show the keep-out. Its obstruction covers M1 to M7 over the whole block, so
-the SoC tools see no room for the monitor until the abstract is written with the keep-out cut out or the SoC
-floorplan overrides it there. The obstruction also ends 2.029 um below the north edge, which leaves that strip open
-to SoC routing on M1 to M7. The final stage still writes the abstract in the same way, so both stay under Open items
-until the LEF of the third pass has been checked.
+Note that the LEF abstract does not show the keep-out. Its obstruction covers M1 to M7 over the whole block, so the
+SoC tools see no room for the monitor until the abstract is written with the keep-out cut out or the SoC floorplan
+overrides it there. The obstruction also ends 2.137 um below the north edge, which leaves that strip open to SoC
+routing on M1 to M7. Both are listed under Open items.
 
 Pins
 ----
@@ -125,8 +111,8 @@ Pins
 The input stream enters on the west edge, the two output streams leave on the east edge, and APB, clocks, resets
 and test ports sit on the south edge. Each signal pin is a rectangle on the die edge, 0.084 um deep and 0.024 um
 wide, and neighboring pins are 0.096 um apart. The order along an edge is the pin placer's, not bit order, so the
-exact places must be taken from the LEF of the third pass once it exists. Spans and positions are those of the pin
-centers.
+exact places must be taken from the LEF (``views/mctf.lef``). Spans and positions are those of the pin centers, and
+the LEF of eco-1 final has the same pins as place-5.
 
 .. list-table::
    :header-rows: 1
@@ -168,9 +154,6 @@ centers.
      - M7
      - see Supply
      - place-5
-
-Against route-2 the west pins moved 0.864 um south and the east group of the south edge 0.192 um west. The east
-pins and the west group of the south edge kept their places.
 
 The block never reads apb_paddr[1:0] and apb_pwdata[31:16], and apb_prdata[31:16] and mv_data[63:42] always read 0.
 
@@ -257,11 +240,11 @@ For example, s_axis_tdata may arrive 425 ps after the mean clock arrival, which 
 488 ps to its first register, and m_axis_tdata must leave the block within 941 - 470 - 28 = 443 ps of that arrival.
 In functional use the constraints hold scan_en and test_mode at 0.
 
-In the route-2 sign-off run the constraint checks of the sign-off command (sdc, constrained) pass, and every port
-path meets its budget except one. The hold path from mv_ready into u_sequencer.motion_tail misses by 1.0 ps at FF
-with the 0 ps minimum of its budget. On the third pass so far, groute-4 misses setup by 14.6 ps on a path that enters
-at m_axis_tready and fans out to the 130 output registers. The ECO stage is to repair it on extracted parasitics,
-and the budgets stay as they are. Both misses are listed under Open items.
+In the eco-1 sign-off run the constraint checks of the sign-off command (sdc, constrained) pass, and every path
+meets its budget at SS, TT and FF. The worst setup path of the block is a port path. It enters at m_axis_tready and
+reaches m_axis_tuser with 12.7 ps of slack at SS. The worst hold path at a port starts at scan_in[4], with 3.9 ps of
+slack at SS. The final timing of eco-1 reads the same worst setup slack (12.69 ps at SS) and 3.74 ps of hold slack at
+FF on its own extraction.
 
 Input port
 ~~~~~~~~~~
@@ -271,7 +254,7 @@ combinational paths. While the unit at the head has no free slot, the port still
 registers and keeps them there until the slot is free, and after those two beats TREADY stays low until then. Every
 center beat that the port stores takes two staging writes, so TREADY is low in the cycle after each of them. Beats
 that the port drops after an input error or a core reset do not count, and TREADY can stay high during a gap in the
-DMA's beats. The port is the same in RTL ``e4d6a1c`` and ``476ed09``.
+DMA's beats.
 
 Clocks
 ------
@@ -295,16 +278,12 @@ Clocks
 
 The two clocks are asynchronous in both modes. They meet only in the APB unit, through two-flop synchronizers, and
 the constraints bound every crossing path to 941 ps and check no hold between the clocks. Parts of the clk tree pass
-through the kit's ICG cells (23 of them in the route-2 checks), with scan_en on their test enable.
+through the kit's ICG cells (23 of them in eco-1 final), with scan_en on their test enable.
 
 The SoC tree must reach the clk and pclk pins of mctf earlier than the SoC registers on the other side of the
 ports, by the block's own insertion delay. The port budgets count from the mean arrival at the block's registers,
 so that is the figure to balance to. The Liberty views carry the insertion delay as the min and max clock tree path
 of each clock pin (rising edge).
-
-Every latency below is a route-2 figure and will change with the third pass. At the clock-tree stage the mean
-clk arrival at the clock pins is 444.3 ps at SS on cts-4, against 416.3 ps on cts-2 of the second pass, so the SoC
-must balance to the figures of the third pass once they exist.
 
 .. list-table::
    :header-rows: 1
@@ -318,43 +297,47 @@ must balance to the figures of the third pass once they exist.
      - budget reference, mean (ps)
    * - clk
      - SS
-     - 325.9 / 453.7
-     - 342.4 / 398.1 / 434.3
-     - 389.0 / 460.2
-     - 398.1
+     - 320.9 / 489.6
+     - 366.1 / 409.5 / 480.4
+     - 404.3 / 453.6
+     - 409.5
    * - clk
      - FF
-     - 202.2 / 306.2
-     - 211.0 / 245.6 / 282.7
-     - 242.4 / 308.6
-     - 245.6
+     - 194.6 / 305.2
+     - 217.2 / 245.3 / 293.0
+     - 241.0 / 296.5
+     - 245.3
    * - pclk
      - SS
-     - 96.0 / 108.1
-     - 125.1 / 127.3 / 131.6
+     - 101.2 / 130.2
+     - 124.8 / 131.7 / 136.0
      - none
-     - 127.3
+     - 131.7
    * - pclk
      - FF
-     - 59.5 / 68.4
-     - 71.6 / 73.5 / 77.5
+     - 60.2 / 78.5
+     - 71.4 / 76.1 / 79.5
      - none
-     - 73.5
+     - 76.1
    * - run
      -
-     - route-2 final
-     - route-2 checks
-     - route-2 checks
-     - route-2 sign-off
+     - eco-1 figures
+     - eco-1 figures
+     - eco-1 figures
+     - eco-1 sign-off
 
-The Liberty model is written with an ideal edge at the clock pin, because ``flow/views.tcl`` leaves out the SDC's
-driving cell, while the clock-tree check and the sign-off run drive the pin through a BUFx2_ASAP7_75t_L and take
-the midpoint of early and late arrival. That driver is the main reason why the pclk figures of the Liberty lie below
-those of the check, since the pclk pin loads it with 6.17 fF against 2.64 fF on clk (SS Liberty of route-2 final).
-The SoC's own timing puts its real driver in front of the model.
+The registers and SRAM pins are timed on the layout with the functional constraints, so a BUFx2_ASAP7_75t_L drives
+each clock port, and each figure lies midway between the early and late arrival. There are 13,438 registers on clk
+and 441 on pclk. The Liberty figures are the model's own insertion delay from the clock pin, the min over the early
+and the max over the late arcs, with the SRAM pins included. They leave out the driver, which the SoC's timing puts
+in front of the model. At SS that driver adds 27.4 to 30.3 ps on clk when it drives the model's lumped pin (eco-1
+views check), and a little more on the layout, where it sees the distributed clock net.
 
-The registers at the ports sit close to the mean, as the table below shows. The block's timing of the port paths
-already includes their offset from the mean, so the budgets hold as long as the SoC side is balanced to the mean.
+The registers at the ports sit close to the mean, as the table below shows, except the scan chain ends. The block's
+timing of the port paths already includes each register's offset from the mean, so the budgets hold as long as the
+SoC side is balanced to the mean. The sign-off command limits that offset to 5% of the clk period (47.05 ps), and two
+registers exceed it at SS, among them the end of chain 2 (u_engine[1].word2[55], see Open items). The table counts the flip-flops that a port's inputs
+reach or that drive its outputs.
 
 .. list-table::
    :header-rows: 1
@@ -367,44 +350,64 @@ already includes their offset from the mean, so the budgets hold as long as the 
      - run
    * - s_axis inputs
      - 271
-     - 357.4 / 385.5 / 400.0
-     - 224.8 / 240.7 / 249.2
-     - route-2 latency
+     - 371.2 / 376.5 / 409.9
+     - 222.6 / 226.8 / 245.2
+     - eco-1 figures
    * - s_axis_tready
      - 2
-     - 378.6 / 388.4 / 398.3
-     - 232.7 / 240.3 / 247.8
-     - route-2 latency
+     - 375.9 / 382.1 / 388.2
+     - 227.2 / 229.7 / 232.1
+     - eco-1 figures
    * - m_axis outputs
      - 132
-     - 365.8 / 374.7 / 386.5
-     - 228.4 / 234.6 / 243.7
-     - route-2 latency
+     - 370.8 / 386.1 / 393.3
+     - 221.4 / 231.1 / 236.4
+     - eco-1 figures
    * - m_axis_tready
      - 267
-     - 365.8 / 374.6 / 390.3
-     - 225.9 / 234.5 / 243.7
-     - route-2 latency
+     - 366.2 / 385.7 / 393.4
+     - 217.3 / 230.9 / 236.5
+     - eco-1 figures
    * - mv outputs
      - 39
-     - 366.0 / 380.5 / 386.5
-     - 228.5 / 237.8 / 243.7
-     - route-2 latency
+     - 370.9 / 388.4 / 394.6
+     - 221.5 / 232.4 / 236.6
+     - eco-1 figures
    * - mv_ready
      - 44
-     - 366.0 / 381.2 / 430.7
-     - 228.5 / 238.4 / 282.7
-     - route-2 latency
+     - 370.9 / 387.5 / 394.6
+     - 221.5 / 231.8 / 236.6
+     - eco-1 figures
    * - APB inputs
      - 432
-     - 125.1 / 127.4 / 131.6
-     - 71.6 / 73.5 / 77.5
-     - route-2 latency
+     - 124.8 / 131.7 / 136.0
+     - 71.4 / 76.1 / 79.5
+     - eco-1 figures
    * - APB outputs
      - 19
-     - 125.5 / 127.7 / 131.6
-     - 71.6 / 73.7 / 76.8
-     - route-2 latency
+     - 127.8 / 133.1 / 136.0
+     - 74.3 / 77.3 / 79.5
+     - eco-1 figures
+   * - scan_in[7:0], functional mode
+     - 8
+     - 374.5 / 409.7 / 475.2
+     - 223.6 / 245.3 / 287.8
+     - eco-1 figures
+   * - scan_out[7:0], functional mode
+     - 8
+     - 388.5 / 413.3 / 476.3
+     - 232.6 / 247.8 / 288.7
+     - eco-1 figures
+   * - scan_in[8], functional mode
+     - 1
+     - 135.7
+     - 79.2
+     - eco-1 figures
+   * - scan_out[8], functional mode
+     - 1
+     - 133.8
+     - 77.4
+     - eco-1 figures
 
 Resets
 ------
@@ -447,10 +450,6 @@ that edge, and otherwise it makes it at once after the reset, when its filter st
 after the reset uses the new table and registers, whatever the length of the reset. The handshake runs on through
 the reset, so STATUS can read the commit done, and shadow writes are accepted again, while the core is still in
 reset. A COMMIT write of 1 during a core reset is refused with PSLVERR.
-
-This is the behavior of RTL ``476ed09``. The only views that exist are those of route-2, which carry RTL
-``e4d6a1c``. There the APB side drops a pending request when it sees the core in reset, so the new behavior reaches
-the views with the third pass.
 
 Supply
 ------
@@ -506,46 +505,44 @@ so the drop of the SoC grid down to the crossings comes on top of the block's ow
      - 187
      - ``signoff/mctf.power.toml``
 
-The feed points were generated by ``make power-sources`` from the power grid of the new outline, and every one of
+The feed points were generated by ``make power-sources`` from the power grid of place-5, and every one of
 them lies on an M7 pin of place-5. Two VSS crossings fall where the VSS straps are cut at the keep-out and have no
 feed point, and two VDD points sit at y 116.811, where the cut VDD straps resume.
 
-The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. The route-2 analysis ran at TT
-(0.7 V) with the power of the workload run, 60.9 mW, so 3% is 21 mV.
+The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. The eco-1 analysis ran at TT
+(0.7 V) with the power of the workload run, 82.6 mW with the SRAM figures of Power, so 3% is 21 mV.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 16 30 18
+   :widths: 10 14 10 20 28 18
 
    * - rail
      - block drop (mV)
      - of 0.7 V
      - left for the SoC grid
+     - worst at
      - run
    * - VDD
-     - 5.55
-     - 0.79%
-     - 15.45 mV (2.21%)
-     - route-2 sign-off
+     - 5.03
+     - 0.72%
+     - 15.97 mV (2.28%)
+     - clkbuf_4_12__f_u_engine[0].gclk (69.444, 153.630)
+     - eco-1 sign-off
    * - VSS
-     - 5.78
-     - 0.83%
-     - 15.22 mV (2.17%)
-     - route-2 sign-off
-
-That drop was computed with each SRAM at the power of its fakeram view alone, about 3.0 mW a macro. The IR
-analysis now charges each SRAM 3 mW (256x128) or 2 mW (256x64) on top of that, the figures that the requirements
-give for IR (``macro_mw`` in ``signoff/mctf.power.toml``), because u_cb_win came out at 2.998 mW on the workload.
-This adds about 22 mW of pessimism. On the route-2 power run it gives 82.9 mW in total, 46.2 mW of it in the
-macros, and u_cb_win is charged 5.998 mW. The drop with these figures has not been computed yet, and it will be
-higher than that of route-2.
+     - 6.42
+     - 0.92%
+     - 14.58 mV (2.08%)
+     - u_outbuf.u_ram (221.572, 22.944)
+     - eco-1 sign-off
 
 Power
 -----
 
-Power comes from the route-2 sign-off run at TT (0.7 V, 25 C), with the activity of the workload bench run over
+Power comes from the eco-1 sign-off run at TT (0.7 V, 25 C), with the activity of the workload bench run over
 97,472.5 ns. The SRAMs' figures are estimates, since the fakeram views are typical only and charge a fixed energy
-per clock edge. The last row is the total as the IR analysis now charges it.
+per clock edge. On top of its view, each SRAM is charged 3 mW (256x128) or 2 mW (256x64), the figures that the
+requirements give for IR (``macro_mw`` in ``signoff/mctf.power.toml``). These 22 mW are in the total, in the SRAM row
+and in the IR analysis above. The last row gives the total from the views alone.
 
 .. list-table::
    :header-rows: 1
@@ -556,37 +553,37 @@ per clock edge. The last row is the total as the IR analysis now charges it.
      - share
      - run
    * - total
-     - 60.9
+     - 82.57
      - 100%
-     - route-2 sign-off
-   * - SRAMs, eight macros (estimate)
-     - 24.2
-     - 39.7%
-     - route-2 sign-off
+     - eco-1 sign-off
+   * - SRAMs, eight macros, with 3 or 2 mW added (estimate)
+     - 46.16
+     - 55.9%
+     - eco-1 sign-off
    * - clock network
-     - 12.8
-     - 21.0%
-     - route-2 sign-off
+     - 13.29
+     - 16.1%
+     - eco-1 sign-off
    * - sequential cells
-     - 13.3
-     - 21.8%
-     - route-2 sign-off
+     - 13.67
+     - 16.6%
+     - eco-1 sign-off
    * - combinational cells
-     - 10.7
-     - 17.5%
-     - route-2 sign-off
+     - 9.44
+     - 11.4%
+     - eco-1 sign-off
    * - leakage, all of it
-     - 1.23
-     - 2.0%
-     - route-2 sign-off
+     - 1.27
+     - 1.5%
+     - eco-1 sign-off
    * - leakage of the SRAMs (estimate)
      - 1.03
-     - 1.7%
-     - route-2 sign-off
-   * - total with 3 or 2 mW added to each SRAM, for IR
-     - 82.9
+     - 1.2%
+     - eco-1 sign-off
+   * - total without the added SRAM figures, SRAMs 24.16 mW of it
+     - 60.57
      -
-     - route-2 power
+     - eco-1 sign-off
 
 .. list-table::
    :header-rows: 1
@@ -597,22 +594,23 @@ per clock edge. The last row is the total as the IR analysis now charges it.
      - share
      - run
    * - total
-     - 2.49
+     - 2.67
      - 100%
-     - route-2 leakage
+     - eco-1 figures
    * - standard cells
-     - 1.45
-     - 58.5%
-     - route-2 leakage
+     - 1.64
+     - 61.4%
+     - eco-1 figures
    * - SRAMs, eight macros (estimate)
      - 1.03
-     - 41.5%
-     - route-2 leakage
+     - 38.6%
+     - eco-1 figures
 
-The leakage run reads route-2's final database in OpenROAD with the SS Liberty of the RVT, LVT and SLVT cells and
-the two fakeram views, and sums the leakage of every instance at the tool's default signal probabilities. The
-fakeram views give 0.129 mW a macro at any corner, because they have no SS data. The same session with the TT
-Liberty gives 1.21 mW, against the 1.23 mW of the sign-off run with the workload's activity.
+The figures session reads the final database in OpenROAD with the SS Liberty of the LVT and SLVT cells and the two
+fakeram views, and sums the leakage of every instance at the tool's default signal probabilities. The RVT cells of
+the layout are taps, fillers and decaps, which have no Liberty. The fakeram views give 0.129 mW a macro at any
+corner, because they have no SS data. The same session with the TT Liberty gives 1.23 mW, against the 1.27 mW of
+the sign-off run with the workload's activity.
 
 Scan
 ----
@@ -651,8 +649,7 @@ into eight chains of equal length, and the pclk flip-flops form chain 8.
      - place-5
 
 place-4 gave the same lengths, and its floorplan check traces the chains. The polarity follows from the length. The
-shift simulation (``make scan-shift``) passed through all nine chains of route-2's final netlist, whose chains were
-cut by position alone, and it has not yet been run on the third pass.
+shift simulation (``make scan-shift``) has not yet been run on a final netlist of the third pass.
 
 While the chains shift, the tester must hold the inputs below. test_mode routes rst_n and presetn around their
 synchronizers, so the tester controls the resets directly and must keep both inactive. scan_en drives the test
@@ -675,18 +672,15 @@ enable of every clock gate, so the gated branches shift too.
    * - scan_in[8:0]
      - the patterns, within 3 ns after the clock edge (see Port budgets)
 
-In the route-2 sign-off run the shift mode meets setup with 661.0 ps of slack at SS and misses hold at FF on the same
-endpoints as the functional mode, among them scan inputs in u_mv_out and u_sequencer. The constraints have no
-capture mode (scan_en at 0 with test_mode at 1), so capture timing has not been checked.
+In the eco-1 sign-off run the shift mode meets setup with 727.5 ps of slack at SS and hold with 3.7 ps at FF. The
+constraints have no capture mode (scan_en at 0 with test_mode at 1), so capture timing has not been checked.
 
 Views
 -----
 
 ``make gds views`` runs the final stage and writes every view, after any earlier stage whose inputs have changed.
-``make signoff`` does the same before its run. The final stage now reads the database of the ECO stage unless
-``ECO=0`` is given. The views of route-2 were made from its routed database without the ECO stage, whose router had
-crashed on that layout. The files are in ``build/mctf``, and until the third pass reaches the final stage the views
-there are those of route-2.
+``make signoff`` does the same before its run. The final stage reads the database of the ECO stage unless ``ECO=0``
+is given. The views of eco-1 were made from its ECO database, and the files are in ``build/mctf``.
 
 .. list-table::
    :header-rows: 1
@@ -708,12 +702,17 @@ there are those of route-2.
      - ``make views``
      - abstract written by the final stage (``flow/final.tcl``)
      - none
-   * - Liberty SS, FF
+   * - Liberty, late
      - ``views/mctf_ss.lib``, ``views/mctf_ff.lib``
      - ``make views``
-     - timing model of the final database and SPEF at one corner per session (``flow/views.tcl``), from the
-       functional constraints without their driving cell
+     - timing model of the final database and SPEF at one corner per session (``flow/views.tcl``), read with
+       ``read_liberty -max``
      - the SRAM arcs, from the typical views at both corners
+   * - Liberty, early
+     - ``views/mctf_ss_min.lib``, ``views/mctf_ff_min.lib``
+     - ``make views``
+     - the same model with the early clock-to-output delays, read with ``read_liberty -min``
+     - the SRAM arcs, as above
    * - netlist
      - ``views/mctf.v``
      - ``make views``
@@ -730,21 +729,106 @@ there are those of route-2.
      - the functional constraints as timed at SS, with units and reference pins written out
      - none
 
-The Liberty views of route-2 are optimistic against the flat timing of the block, by up to 34 ps on input paths and
-by more on output hold (``make check-views``). OpenSTA's model keeps the 5% derates only in its clock-to-output arcs
-and uses its one late clock-to-output arc for hold. The area in those views (24,136.080 um2) is not the area of the
-outline, which must be taken from the LEF. The figures that rest on estimates are the SRAM timing in both Liberty
-views, the SRAM power and leakage, and the IR drop.
+OpenSTA's ``write_timing_model`` leaves the constraints' derates out of every arc and writes one clock-to-output
+delay for both sides. The views stage therefore times the model on derated copies of the cell and SRAM libraries
+(5% early and late, 10% on the SRAMs) and on early and late copies of the parasitics, whose resistance carries the
+net derate. The clock-to-output tables of both libraries hold the early or late delay measured at the constraints'
+10 fF output load, with the slope of the written table around it. The model is written without input drivers, but
+each clock port is characterized at the slew that the SDC's BUFx2 gives it in the final timing
+(``reports/9_final_<corner>_clock_ports.txt``). For eco-1 that is 67.7 ps early and 73.0 ps late (rising) on clk at
+SS and 34.6 and 36.8 ps at FF, and 42.4 and 44.4 ps on pclk at SS and 21.0 and 21.9 ps at FF.
+
+The area in the Liberty views (23,941.834 um2) is not the area of the outline, which must be taken from the LEF. The
+figures that rest on estimates are the SRAM timing in every Liberty view, the SRAM power and leakage, and the IR drop.
+
+``make check-views`` compares the port slack of each Liberty model, placed alone under the functional constraints,
+with flat timing of the layout, against a tolerance of 10 ps. On eco-1 it fails at SS on the setup of three input
+groups, s_axis_tdata (11.58 ps), s_axis_tdest (10.14 ps) and s_axis_tlast (10.05 ps), and FF stays within 7.3 ps.
+Its summary lines are below (slack in ps, difference model minus flat).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 14 14 20 18
+
+   * - corner
+     - paths
+     - check
+     - model
+     - flat
+     - largest difference
+     - run
+   * - SS
+     - input
+     - setup
+     - 20.23
+     - 12.69
+     - 11.58
+     - eco-1 views check
+   * - SS
+     - input
+     - hold
+     - -3.87
+     - 3.86
+     - -9.77
+     - eco-1 views check
+   * - SS
+     - output
+     - setup
+     - 85.97
+     - 94.26
+     - -9.32
+     - eco-1 views check
+   * - SS
+     - output
+     - hold
+     - 85.40
+     - 78.45
+     - 8.54
+     - eco-1 views check
+   * - FF
+     - input
+     - setup
+     - 152.85
+     - 147.95
+     - 6.79
+     - eco-1 views check
+   * - FF
+     - input
+     - hold
+     - 0.47
+     - 6.77
+     - -7.33
+     - eco-1 views check
+   * - FF
+     - output
+     - setup
+     - 246.02
+     - 252.25
+     - -7.16
+     - eco-1 views check
+   * - FF
+     - output
+     - hold
+     - 39.57
+     - 34.39
+     - 5.98
+     - eco-1 views check
+
+At SS the model differs from the layout by 7.0 to 11.6 ps on the clk ports and by 3.0 to 9.6 ps on the pclk
+ports. It is optimistic on input setup and output hold and pessimistic on the other two. As far as it is known, the cause is the clock driver. The check drives the model's
+lumped clock pin capacitance (10.7 fF on clk) through the SDC's BUFx2, while on the layout the same driver sees the
+distributed clock net, so the driver's delay differs by about 9 ps at SS. A scalar Liberty pin cannot express this.
+Note that the model reads -3.9 ps of hold slack on scan_in at SS where the layout has +3.9 ps, so the SoC's timing
+with the model can show a hold miss there that the block does not have.
 
 Open items
 ----------
 
-The first six rows hold the items of ``signoff/pending``, where the sign-off command judges them. Their figures are
-those of route-2 until the third pass is routed. On route-2 the ECO stage (``flow/eco.tcl``) mended the setup, hold
-and slew misses in its repair, but its router crashed, so none of it reached the views. The third pass runs the
-extraction of the ECO stage in a session of its own, because the extraction had rewritten the routed wires that the
-router then read (run record Third pass: closure, section Why the ECO router failed). The ECO stage has not yet run
-on the third pass.
+The eco-1 sign-off run failed on the two clock rows below. Its other failures (routing, slack and electrical) came
+from rows of ``signoff/pending`` for the router markers, setup, hold and slew, which eco-1 closed and which the file
+no longer holds. It now holds only the views check, where the sign-off command judges it. eco-2, which upsizes leaf
+buffers and moves the two late port registers up their gated branch (run record Third pass: closure, section eco-2:
+clock fixes in the ECO stage), is running, and both clock rows will be judged again on it.
 
 .. list-table::
    :header-rows: 1
@@ -753,33 +837,18 @@ on the third pass.
    * - item
      - figure
      - run
-   * - router markers
-     - 3 metal spacing markers against the keep-out's routing obstruction, on M2 at (83.370, 100.017) and on M5
-       at (90.540, 116.692) and (99.132, 116.692) on the old outline. The kit's DRC deck finds nothing in the GDS,
-       where the obstruction is not drawn. route-3 of the third pass, with the obstruction grown onto each layer's
-       routing grid, stalled at the keep-out's west corners (65 markers in pass 7) and was stopped in pass 8. The
-       box is exact again.
-     - route-2 sign-off, route-3
-   * - setup at SS
-     - -7.2 ps at 2 of 28,138 endpoints (engine_rf_row[12] into u_engine[3].center, the binary register-file select
-       that RTL ``476ed09`` replaced), TNS -12.6 ps, all inside the block. groute-4 reads -14.6 ps (TNS -51.9 ps)
-       after repair, on the m_axis_tready fanout.
-     - route-2 sign-off, groute-4
-   * - hold at FF
-     - -9.5 ps at 28 endpoints (worst block_vx[19] into u_mv_out.record_vx[19]), TNS -112.8 ps, in both modes. One
-       starts at the port mv_ready (-1.0 ps).
-     - route-2 sign-off
+   * - port skew of clk
+     - 66.8 ps against 47.05 ps at SS at 2 of 599 port registers, worst u_engine[1].word2[55] at 476.3 ps against
+       the mean of 409.5 ps, and 50.9 ps at TT. FF is within the limit (43.4 ps).
+     - eco-1 sign-off
    * - clock slew
-     - 106 ps against 60 ps at TT on 2 of 13,574 clock pins (u_filter.extract_center and one more), registers that
-       the tree builder left on branch nets. ``flow/cts.tcl`` now moves them to leaves, not yet measured after
-       routing.
-     - route-2 sign-off
-   * - slew
-     - 8 pins at SS and TT and 22 at FF over the 320 ps limit, by at most 20 ps
-     - route-2 sign-off
+     - 65.0 ps against 60 ps at TT at 2 of 13,879 clock pins, worst u_axis_in.hold_valid, whose BUFx8 leaf buffer
+       also drives the clock pin of u_luma_win[1]
+     - eco-1 sign-off
    * - Liberty views
-     - optimistic against flat timing by up to 34 ps on input paths and by more on output hold
-     - route-2 final (``make check-views``)
+     - differ from flat timing by up to 11.6 ps at SS against the 10 ps tolerance on three input groups, FF within
+       7.3 ps (see Views)
+     - eco-1 views check
    * - cell count
      - 97,420 cells after synthesis against about 50,000 in the requirements. The plan gives about 100,000, and
        the locked limits hold synthesis to 150,000.
@@ -787,15 +856,15 @@ on the third pass.
    * - payload after reset
      - m_axis_tdata, m_axis_tuser, mv_data and apb_prdata are undefined until their first transfer
      - reset simulation
-   * - commit during a core reset
-     - the behavior under Resets is not yet in the views, which carry RTL ``e4d6a1c``
-     - route-2 final
    * - keep-out in the LEF
      - the LEF obstruction covers the keep-out on M1 to M7
-     - route-2 final
+     - eco-1 final
    * - north edge of the LEF
-     - the LEF obstruction ends at y 192.371, 2.029 um below the north edge of the old outline
-     - route-2 final
+     - the LEF obstruction ends at y 191.453, 2.137 um below the north edge
+     - eco-1 final
+   * - scan shift
+     - the shift simulation has not been run on a final netlist of the third pass
+     - none
    * - capture timing
      - no mode of the constraints times capture with test_mode at 1
      - constraints

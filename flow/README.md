@@ -20,7 +20,7 @@ the router's result depends on its thread count and it runs alone.
 | `eco` | `flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again |
 | `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF, from `8_1_eco.odb` (from `8_route.odb` with `ECO=0`) |
 | `gds` | `flow/gds.py` (KLayout) | `9_final.gds` |
-| `views` | `flow/views.tcl` | `views/`: LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `views` | `flow/views.tcl` | `views/`: LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC |
 | `check-floorplan` | `scripts/check_floorplan.tcl` | none |
 | `test-floorplan` | `tests/cases/floorplan/run.sh` | none |
 | `ci-flow` | through `global_place` | `4_global_place.odb` |
@@ -140,10 +140,13 @@ other large job can run beside it on this machine.
 `flow/eco_extract.tcl` extracts the routed layout with OpenRCX in a session whose database is not written, because
 the extraction rewrites the routed wires and the router then reads them back as a block full of markers (1.38
 million in the first pass on route-2). `flow/eco.tcl` reads the untouched routed database with that SPEF, times it
-at SS and FF, and passes the database through unchanged when setup, hold and slew are met and the router left no
-marker.
-Otherwise it takes the fill out, repairs slew, setup (5 ps margin) and hold (3 ps) on the extracted
-parasitics, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose
+at SS and FF, and passes the database through unchanged when setup, hold and slew are met, no clock fix is due and
+the router left no marker.
+Otherwise it takes the fill out and first mends the clock tree by two rules. A leaf buffer that drives a register
+or SRAM clock pin over 75 ps at SS is upsized (the limit is 60 ps at TT, and SS read 1.43 times TT there), and a
+register at a port whose clock arrives more than 1.5 times the port-skew limit after the mean of the port registers
+moves up its branch, past buffers only, to the first buffer input that sees the clock by the mean. It then repairs
+slew, setup (5 ps margin) and hold (3 ps) on the extracted parasitics, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose
 pins, cells or cell places changed, and every net that the router's report names at a marker, loses its wires;
 global routing is completed incrementally and the database is written as `8_1_eco_placed.odb`. `flow/eco_route.tcl`
 puts the fill back and routes it in a session of its own without a pass limit. The final stage reads
@@ -155,7 +158,12 @@ both timing corners. `flow/final_timing.tcl` times the SPEF at one corner per se
 DEF through KLayout with the three standard-cell libraries and checks the via count against the database, because
 a layer map that misses the DEF's folder drops the vias with a warning only. The SRAMs have no layout and stay
 empty cells. `flow/views.tcl` writes the Liberty model at one corner per session, from a copy of the functional
-constraints without `set_driving_cell`, because the driver's delay would otherwise sit in every arc.
+constraints without `set_driving_cell`, because the driver's delay would otherwise sit in every arc. The clock
+ports take instead the slew that the driver gives them in the final timing (`reports/9_final_<corner>_clock_ports.txt`).
+`write_timing_model` leaves the derates out of every arc and writes only the late clock-to-output delay, so the
+session reads derated copies of the libraries (delay tables only) and of the parasitics (resistance) as early and
+late data, and writes the measured early and late clock-to-output delays into `mctf_<corner>_min.lib` and
+`mctf_<corner>.lib`. The top reads the first with `read_liberty -min` and the second with `-max`.
 
 ## Checks
 
