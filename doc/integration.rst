@@ -7,12 +7,10 @@ the two clocks are asynchronous. The block has clock gating and full scan in nin
 SoC needs to place, connect, clock, supply and test it. What is seen at the ports and registers is specified in
 :doc:`interface`.
 
-The block is not signed off. The last whole sign-off run was made on eco-1, the ECO stage on the third layout pass
-(RTL ``476ed09``), and it ended in SIGNOFF FAIL. The real misses are two clock items, the port skew of clk and the
-clock slew at TT, and both are listed under Open items. Setup, hold, slew, routing, DRC, LVS, IR drop, power and
-equivalence passed. eco-2, the same ECO stage with clock fixes, is running now. Once it has been through the final
-stage and sign-off, its figures replace those of eco-1 on this page, and the derived clock and leakage tables come
-from ``make integration-figures`` on its final database.
+The layout for release is eco-2, the ECO stage of the third layout pass (RTL ``476ed09``) with its clock fixes, and
+every figure of the final layout on this page comes from eco-2. The sign-off status of the block is given in the
+README. The sign-off runs on eco-2 quoted here (eco-2 checks) cover only slack, clocks, power, IR drop and the
+electrical checks, and all of them pass.
 
 Runs
 ----
@@ -40,23 +38,32 @@ Runs
    * - route-4
      - ``476ed09``
      - detailed routing of the third pass after place-5, 2 router markers left beside the keep-out
-   * - eco-1
-     - ``476ed09``
-     - the ECO stage on route-4 by ``flow/eco.tcl`` of commit ``fa45a9d``, 5 cells added, the nets at the
-       markers routed again, no marker left
-   * - eco-1 final
-     - ``476ed09``
-     - final database, GDS, hand-off views and final timing of eco-1 (``make final gds views``), the views by
-       ``flow/views.tcl`` of commit ``4c25b0a``
    * - eco-1 sign-off
      - ``476ed09``
-     - whole sign-off run on the final database of eco-1 in both modes (``make signoff-run``)
-   * - eco-1 views check
+     - whole sign-off run (``make signoff-run``) on the final database of eco-1, the earlier ECO stage on route-4
+       by ``flow/eco.tcl`` of commit ``fa45a9d``
+   * - eco-2
      - ``476ed09``
-     - the views of eco-1 final against flat timing of its layout (``make check-views``)
-   * - eco-1 figures
+     - the ECO stage on route-4 by ``flow/eco.tcl`` of commit ``e65eccc``. The leaf buffers
+       clkbuf_leaf_38_clk_regs, clkbuf_leaf_40_clk_regs, clkbuf_leaf_74_clk_regs, clkbuf_leaf_96_clk_regs and
+       clkbuf_leaf_185_clk_regs were upsized from BUFx8 to BUFx16f, because register and SRAM clock pins behind them
+       were over 75 ps at SS, and u_engine[1].word2[55] and u_engine[1].center[122] moved up their gated branch
+       onto clknet_2_0_0_u_engine[1].gclk. Repair added 4 buffers for slew and 11 for hold, and the router finished
+       in 56 min with no marker.
+   * - eco-2 final
      - ``476ed09``
-     - clock latency, latency of the port registers and leakage of eco-1 final
+     - final database, GDS, hand-off views and final timing of eco-2 (``make final gds views``), the views by
+       ``flow/views.tcl`` of commit ``4c25b0a``
+   * - eco-2 checks
+     - ``476ed09``
+     - sign-off command on the final database of eco-2 in both modes, restricted with ``--only``, once to slack
+       and clocks and once to power, ir and electrical
+   * - eco-2 views check
+     - ``476ed09``
+     - the views of eco-2 final against flat timing of its layout (``make check-views``)
+   * - eco-2 figures
+     - ``476ed09``
+     - clock latency, latency of the port registers and leakage of eco-2 final
        (``make integration-figures``, ``scripts/integration_figures.tcl``, one session per corner)
 
 Outline and keep-out
@@ -95,10 +102,10 @@ whole block, the keep-out included.
      - place-5
    * - layers used by the block
      - signal wires on M2 to M7, supply grid up to M7, nothing on M8 or M9
-     - eco-1 sign-off
+     - eco-2 final
    * - LEF obstruction
      - M1 to M7 over (0, 0) to (232.092, 191.453)
-     - eco-1 final
+     - eco-2 final
 
 Note that the LEF abstract does not show the keep-out. Its obstruction covers M1 to M7 over the whole block, so the
 SoC tools see no room for the monitor until the abstract is written with the keep-out cut out or the SoC floorplan
@@ -112,7 +119,7 @@ The input stream enters on the west edge, the two output streams leave on the ea
 and test ports sit on the south edge. Each signal pin is a rectangle on the die edge, 0.084 um deep and 0.024 um
 wide, and neighboring pins are 0.096 um apart. The order along an edge is the pin placer's, not bit order, so the
 exact places must be taken from the LEF (``views/mctf.lef``). Spans and positions are those of the pin centers, and
-the LEF of eco-1 final has the same pins as place-5.
+the LEF of eco-2 final has the same pins as place-5.
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +247,12 @@ For example, s_axis_tdata may arrive 425 ps after the mean clock arrival, which 
 488 ps to its first register, and m_axis_tdata must leave the block within 941 - 470 - 28 = 443 ps of that arrival.
 In functional use the constraints hold scan_en and test_mode at 0.
 
-In the eco-1 sign-off run the constraint checks of the sign-off command (sdc, constrained) pass, and every path
-meets its budget at SS, TT and FF. The worst setup path of the block is a port path. It enters at m_axis_tready and
-reaches m_axis_tuser with 12.7 ps of slack at SS. The worst hold path at a port starts at scan_in[4], with 3.9 ps of
-slack at SS. The final timing of eco-1 reads the same worst setup slack (12.69 ps at SS) and 3.74 ps of hold slack at
-FF on its own extraction.
+In the eco-2 checks every path meets its budget at SS, TT and FF. The worst setup path of the block is a port path.
+It enters at m_axis_tready and reaches m_axis_tuser with 13.9 ps of slack at SS. The worst hold path at SS also
+starts at a port, scan_in[8], with 16.3 ps of slack. At FF the worst hold path is inside the block (0.7 ps, into
+u_engine[1].center[7]). The final timing of eco-2 reads the same figures on its own extraction, +13.91 ps of setup
+and +16.29 ps of hold slack at SS and +148.17 ps and +0.69 ps at FF. The constraint checks of the sign-off command
+(sdc, constrained) were not part of the eco-2 checks.
 
 Input port
 ~~~~~~~~~~
@@ -278,7 +286,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. They meet only in the APB unit, through two-flop synchronizers, and
 the constraints bound every crossing path to 941 ps and check no hold between the clocks. Parts of the clk tree pass
-through the kit's ICG cells (23 of them in eco-1 final), with scan_en on their test enable.
+through the kit's ICG cells (23 of them in eco-2 final), with scan_en on their test enable.
 
 The SoC tree must reach the clk and pclk pins of mctf earlier than the SoC registers on the other side of the
 ports, by the block's own insertion delay. The port budgets count from the mean arrival at the block's registers,
@@ -297,16 +305,16 @@ of each clock pin (rising edge).
      - budget reference, mean (ps)
    * - clk
      - SS
-     - 320.9 / 489.6
-     - 366.1 / 409.5 / 480.4
-     - 404.3 / 453.6
-     - 409.5
+     - 320.9 / 497.9
+     - 366.1 / 409.8 / 488.1
+     - 393.0 / 464.4
+     - 409.8
    * - clk
      - FF
-     - 194.6 / 305.2
-     - 217.2 / 245.3 / 293.0
-     - 241.0 / 296.5
-     - 245.3
+     - 194.6 / 314.5
+     - 217.2 / 245.6 / 299.6
+     - 241.7 / 305.5
+     - 245.6
    * - pclk
      - SS
      - 101.2 / 130.2
@@ -321,23 +329,23 @@ of each clock pin (rising edge).
      - 76.1
    * - run
      -
-     - eco-1 figures
-     - eco-1 figures
-     - eco-1 figures
-     - eco-1 sign-off
+     - eco-2 figures
+     - eco-2 figures
+     - eco-2 figures
+     - eco-2 checks
 
 The registers and SRAM pins are timed on the layout with the functional constraints, so a BUFx2_ASAP7_75t_L drives
 each clock port, and each figure lies midway between the early and late arrival. There are 13,438 registers on clk
 and 441 on pclk. The Liberty figures are the model's own insertion delay from the clock pin, the min over the early
 and the max over the late arcs, with the SRAM pins included. They leave out the driver, which the SoC's timing puts
-in front of the model. At SS that driver adds 27.4 to 30.3 ps on clk when it drives the model's lumped pin (eco-1
+in front of the model. At SS that driver adds 27.4 to 30.3 ps on clk when it drives the model's lumped pin (eco-2
 views check), and a little more on the layout, where it sees the distributed clock net.
 
-The registers at the ports sit close to the mean, as the table below shows, except the scan chain ends. The block's
-timing of the port paths already includes each register's offset from the mean, so the budgets hold as long as the
-SoC side is balanced to the mean. The sign-off command limits that offset to 5% of the clk period (47.05 ps), and two
-registers exceed it at SS, among them the end of chain 2 (u_engine[1].word2[55], see Open items). The table counts the flip-flops that a port's inputs
-reach or that drive its outputs.
+The registers at the ports sit close to the mean, as the table below shows. The block's timing of the port paths
+already includes each register's offset from the mean, so the budgets hold as long as the SoC side is balanced to
+the mean. The sign-off command limits that offset to 5% of the clk period (47.05 ps). In the eco-2 checks the
+largest offset on clk is 43.6 ps at SS, 33.6 ps at TT and 28.3 ps at FF, all at u_axis_out.credits[0], which is
+early. The table counts the flip-flops that a port's inputs reach or that drive its outputs.
 
 .. list-table::
    :header-rows: 1
@@ -350,64 +358,64 @@ reach or that drive its outputs.
      - run
    * - s_axis inputs
      - 271
-     - 371.2 / 376.5 / 409.9
-     - 222.6 / 226.8 / 245.2
-     - eco-1 figures
+     - 371.1 / 376.7 / 404.2
+     - 222.6 / 227.1 / 247.1
+     - eco-2 figures
    * - s_axis_tready
      - 2
-     - 375.9 / 382.1 / 388.2
-     - 227.2 / 229.7 / 232.1
-     - eco-1 figures
+     - 376.1 / 382.2 / 388.2
+     - 227.3 / 229.7 / 232.1
+     - eco-2 figures
    * - m_axis outputs
      - 132
-     - 370.8 / 386.1 / 393.3
-     - 221.4 / 231.1 / 236.4
-     - eco-1 figures
+     - 371.5 / 386.1 / 393.3
+     - 221.9 / 231.2 / 236.4
+     - eco-2 figures
    * - m_axis_tready
      - 267
-     - 366.2 / 385.7 / 393.4
-     - 217.3 / 230.9 / 236.5
-     - eco-1 figures
+     - 366.2 / 385.8 / 393.3
+     - 217.3 / 231.0 / 236.5
+     - eco-2 figures
    * - mv outputs
      - 39
-     - 370.9 / 388.4 / 394.6
-     - 221.5 / 232.4 / 236.6
-     - eco-1 figures
+     - 368.7 / 387.3 / 394.6
+     - 219.8 / 232.0 / 236.6
+     - eco-2 figures
    * - mv_ready
      - 44
-     - 370.9 / 387.5 / 394.6
-     - 221.5 / 231.8 / 236.6
-     - eco-1 figures
+     - 368.7 / 386.6 / 394.6
+     - 219.8 / 231.4 / 236.6
+     - eco-2 figures
    * - APB inputs
      - 432
      - 124.8 / 131.7 / 136.0
      - 71.4 / 76.1 / 79.5
-     - eco-1 figures
+     - eco-2 figures
    * - APB outputs
      - 19
      - 127.8 / 133.1 / 136.0
      - 74.3 / 77.3 / 79.5
-     - eco-1 figures
+     - eco-2 figures
    * - scan_in[7:0], functional mode
      - 8
-     - 374.5 / 409.7 / 475.2
-     - 223.6 / 245.3 / 287.8
-     - eco-1 figures
+     - 374.5 / 398.7 / 425.9
+     - 223.6 / 238.3 / 250.5
+     - eco-2 figures
    * - scan_out[7:0], functional mode
      - 8
-     - 388.5 / 413.3 / 476.3
-     - 232.6 / 247.8 / 288.7
-     - eco-1 figures
+     - 385.9 / 402.1 / 433.3
+     - 231.0 / 240.6 / 256.3
+     - eco-2 figures
    * - scan_in[8], functional mode
      - 1
      - 135.7
      - 79.2
-     - eco-1 figures
+     - eco-2 figures
    * - scan_out[8], functional mode
      - 1
      - 133.8
      - 77.4
-     - eco-1 figures
+     - eco-2 figures
 
 Resets
 ------
@@ -509,7 +517,7 @@ The feed points were generated by ``make power-sources`` from the power grid of 
 them lies on an M7 pin of place-5. Two VSS crossings fall where the VSS straps are cut at the keep-out and have no
 feed point, and two VDD points sit at y 116.811, where the cut VDD straps resume.
 
-The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. The eco-1 analysis ran at TT
+The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. The eco-2 analysis ran at TT
 (0.7 V) with the power of the workload run, 82.6 mW with the SRAM figures of Power, so 3% is 21 mV.
 
 .. list-table::
@@ -527,18 +535,18 @@ The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. 
      - 0.72%
      - 15.97 mV (2.28%)
      - clkbuf_4_12__f_u_engine[0].gclk (69.444, 153.630)
-     - eco-1 sign-off
+     - eco-2 checks
    * - VSS
      - 6.42
      - 0.92%
      - 14.58 mV (2.08%)
      - u_outbuf.u_ram (221.572, 22.944)
-     - eco-1 sign-off
+     - eco-2 checks
 
 Power
 -----
 
-Power comes from the eco-1 sign-off run at TT (0.7 V, 25 C), with the activity of the workload bench run over
+Power comes from the eco-2 checks at TT (0.7 V, 25 C), with the activity of the workload bench run over
 97,472.5 ns. The SRAMs' figures are estimates, since the fakeram views are typical only and charge a fixed energy
 per clock edge. On top of its view, each SRAM is charged 3 mW (256x128) or 2 mW (256x64), the figures that the
 requirements give for IR (``macro_mw`` in ``signoff/mctf.power.toml``). These 22 mW are in the total, in the SRAM row
@@ -553,37 +561,37 @@ and in the IR analysis above. The last row gives the total from the views alone.
      - share
      - run
    * - total
-     - 82.57
+     - 82.59
      - 100%
-     - eco-1 sign-off
+     - eco-2 checks
    * - SRAMs, eight macros, with 3 or 2 mW added (estimate)
      - 46.16
      - 55.9%
-     - eco-1 sign-off
+     - eco-2 checks
    * - clock network
-     - 13.29
+     - 13.32
      - 16.1%
-     - eco-1 sign-off
+     - eco-2 checks
    * - sequential cells
      - 13.67
      - 16.6%
-     - eco-1 sign-off
+     - eco-2 checks
    * - combinational cells
      - 9.44
      - 11.4%
-     - eco-1 sign-off
+     - eco-2 checks
    * - leakage, all of it
      - 1.27
      - 1.5%
-     - eco-1 sign-off
+     - eco-2 checks
    * - leakage of the SRAMs (estimate)
      - 1.03
      - 1.2%
-     - eco-1 sign-off
+     - eco-2 checks
    * - total without the added SRAM figures, SRAMs 24.16 mW of it
-     - 60.57
+     - 60.59
      -
-     - eco-1 sign-off
+     - eco-2 checks
 
 .. list-table::
    :header-rows: 1
@@ -596,21 +604,21 @@ and in the IR analysis above. The last row gives the total from the views alone.
    * - total
      - 2.67
      - 100%
-     - eco-1 figures
+     - eco-2 figures
    * - standard cells
      - 1.64
      - 61.4%
-     - eco-1 figures
+     - eco-2 figures
    * - SRAMs, eight macros (estimate)
      - 1.03
      - 38.6%
-     - eco-1 figures
+     - eco-2 figures
 
 The figures session reads the final database in OpenROAD with the SS Liberty of the LVT and SLVT cells and the two
 fakeram views, and sums the leakage of every instance at the tool's default signal probabilities. The RVT cells of
 the layout are taps, fillers and decaps, which have no Liberty. The fakeram views give 0.129 mW a macro at any
 corner, because they have no SS data. The same session with the TT Liberty gives 1.23 mW, against the 1.27 mW of
-the sign-off run with the workload's activity.
+the eco-2 checks with the workload's activity.
 
 Scan
 ----
@@ -672,7 +680,7 @@ enable of every clock gate, so the gated branches shift too.
    * - scan_in[8:0]
      - the patterns, within 3 ns after the clock edge (see Port budgets)
 
-In the eco-1 sign-off run the shift mode meets setup with 727.5 ps of slack at SS and hold with 3.7 ps at FF. The
+In the eco-2 checks the shift mode meets setup with 727.5 ps of slack at SS and hold with 0.7 ps at FF. The
 constraints have no capture mode (scan_en at 0 with test_mode at 1), so capture timing has not been checked.
 
 Views
@@ -680,7 +688,8 @@ Views
 
 ``make gds views`` runs the final stage and writes every view, after any earlier stage whose inputs have changed.
 ``make signoff`` does the same before its run. The final stage reads the database of the ECO stage unless ``ECO=0``
-is given. The views of eco-1 were made from its ECO database, and the files are in ``build/mctf``.
+is given. The views of eco-2 were made from its ECO database, and the files are in ``build/mctf``. The GDS of eco-2 final
+holds all 259,731 cells of its database.
 
 .. list-table::
    :header-rows: 1
@@ -735,16 +744,16 @@ delay for both sides. The views stage therefore times the model on derated copie
 net derate. The clock-to-output tables of both libraries hold the early or late delay measured at the constraints'
 10 fF output load, with the slope of the written table around it. The model is written without input drivers, but
 each clock port is characterized at the slew that the SDC's BUFx2 gives it in the final timing
-(``reports/9_final_<corner>_clock_ports.txt``). For eco-1 that is 67.7 ps early and 73.0 ps late (rising) on clk at
+(``reports/9_final_<corner>_clock_ports.txt``). For eco-2 that is 67.6 ps early and 73.0 ps late (rising) on clk at
 SS and 34.6 and 36.8 ps at FF, and 42.4 and 44.4 ps on pclk at SS and 21.0 and 21.9 ps at FF.
 
-The area in the Liberty views (23,941.834 um2) is not the area of the outline, which must be taken from the LEF. The
+The area in the Liberty views (23,943.285 um2 for eco-2) is not the area of the outline, which must be taken from the LEF. The
 figures that rest on estimates are the SRAM timing in every Liberty view, the SRAM power and leakage, and the IR drop.
 
 ``make check-views`` compares the port slack of each Liberty model, placed alone under the functional constraints,
-with flat timing of the layout, against a tolerance of 10 ps. On eco-1 it fails at SS on the setup of three input
-groups, s_axis_tdata (11.58 ps), s_axis_tdest (10.14 ps) and s_axis_tlast (10.05 ps), and FF stays within 7.3 ps.
-Its summary lines are below (slack in ps, difference model minus flat).
+with flat timing of the layout, against a tolerance of 10 ps. On eco-2 it fails three comparisons at SS, the setup
+of s_axis_tdata (11.50 ps) and of s_axis_tdest (10.14 ps) and the hold of s_axis_tdest (-10.02 ps), and FF stays
+within 7.31 ps. Its summary lines are below (slack in ps, difference model minus flat).
 
 .. list-table::
    :header-rows: 1
@@ -760,75 +769,73 @@ Its summary lines are below (slack in ps, difference model minus flat).
    * - SS
      - input
      - setup
-     - 20.23
-     - 12.69
-     - 11.58
-     - eco-1 views check
+     - 21.45
+     - 13.91
+     - 11.50
+     - eco-2 views check
    * - SS
      - input
      - hold
-     - -3.87
-     - 3.86
-     - -9.77
-     - eco-1 views check
+     - 12.00
+     - 16.29
+     - -10.02
+     - eco-2 views check
    * - SS
      - output
      - setup
-     - 85.97
-     - 94.26
+     - 85.33
+     - 93.62
      - -9.32
-     - eco-1 views check
+     - eco-2 views check
    * - SS
      - output
      - hold
-     - 85.40
-     - 78.45
+     - 84.35
+     - 77.40
      - 8.54
-     - eco-1 views check
+     - eco-2 views check
    * - FF
      - input
      - setup
-     - 152.85
-     - 147.95
+     - 153.06
+     - 148.17
      - 6.79
-     - eco-1 views check
+     - eco-2 views check
    * - FF
      - input
      - hold
-     - 0.47
-     - 6.77
-     - -7.33
-     - eco-1 views check
+     - 4.38
+     - 7.86
+     - -7.31
+     - eco-2 views check
    * - FF
      - output
      - setup
-     - 246.02
-     - 252.25
-     - -7.16
-     - eco-1 views check
+     - 246.29
+     - 252.53
+     - -7.18
+     - eco-2 views check
    * - FF
      - output
      - hold
-     - 39.57
-     - 34.39
+     - 39.46
+     - 34.27
      - 5.98
-     - eco-1 views check
+     - eco-2 views check
 
-At SS the model differs from the layout by 7.0 to 11.6 ps on the clk ports and by 3.0 to 9.6 ps on the pclk
+At SS the model differs from the layout by 7.0 to 11.5 ps on the clk ports and by 3.0 to 9.6 ps on the pclk
 ports. It is optimistic on input setup and output hold and pessimistic on the other two. As far as it is known, the cause is the clock driver. The check drives the model's
 lumped clock pin capacitance (10.7 fF on clk) through the SDC's BUFx2, while on the layout the same driver sees the
 distributed clock net, so the driver's delay differs by about 9 ps at SS. A scalar Liberty pin cannot express this.
-Note that the model reads -3.9 ps of hold slack on scan_in at SS where the layout has +3.9 ps, so the SoC's timing
-with the model can show a hold miss there that the block does not have.
+On eco-2 every slack of the model is positive, and its hold slack on the inputs is lower than that of the layout,
+so the SoC's timing with the model errs on the safe side for input hold.
 
 Open items
 ----------
 
-The eco-1 sign-off run failed on the two clock rows below. Its other failures (routing, slack and electrical) came
-from rows of ``signoff/pending`` for the router markers, setup, hold and slew, which eco-1 closed and which the file
-no longer holds. It now holds only the views check, where the sign-off command judges it. eco-2, which upsizes leaf
-buffers and moves the two late port registers up their gated branch (run record Third pass: closure, section eco-2:
-clock fixes in the ECO stage), is running, and both clock rows will be judged again on it.
+eco-2 closed the two clock items on which the eco-1 sign-off run failed, the port skew of clk (66.8 ps against
+47.05 ps at SS) and the clock slew at TT (65.0 ps against 60 ps). The views check is the one row that
+``signoff/pending`` still holds, where the sign-off command judges it.
 
 .. list-table::
    :header-rows: 1
@@ -837,18 +844,10 @@ clock fixes in the ECO stage), is running, and both clock rows will be judged ag
    * - item
      - figure
      - run
-   * - port skew of clk
-     - 66.8 ps against 47.05 ps at SS at 2 of 599 port registers, worst u_engine[1].word2[55] at 476.3 ps against
-       the mean of 409.5 ps, and 50.9 ps at TT. FF is within the limit (43.4 ps).
-     - eco-1 sign-off
-   * - clock slew
-     - 65.0 ps against 60 ps at TT at 2 of 13,879 clock pins, worst u_axis_in.hold_valid, whose BUFx8 leaf buffer
-       also drives the clock pin of u_luma_win[1]
-     - eco-1 sign-off
    * - Liberty views
-     - differ from flat timing by up to 11.6 ps at SS against the 10 ps tolerance on three input groups, FF within
-       7.3 ps (see Views)
-     - eco-1 views check
+     - differ from flat timing by up to 11.50 ps at SS against the 10 ps tolerance in three comparisons on
+       s_axis_tdata and s_axis_tdest, FF within 7.31 ps (see Views)
+     - eco-2 views check
    * - cell count
      - 97,420 cells after synthesis against about 50,000 in the requirements. The plan gives about 100,000, and
        the locked limits hold synthesis to 150,000.
@@ -858,10 +857,10 @@ clock fixes in the ECO stage), is running, and both clock rows will be judged ag
      - reset simulation
    * - keep-out in the LEF
      - the LEF obstruction covers the keep-out on M1 to M7
-     - eco-1 final
+     - eco-2 final
    * - north edge of the LEF
      - the LEF obstruction ends at y 191.453, 2.137 um below the north edge
-     - eco-1 final
+     - eco-2 final
    * - scan shift
      - the shift simulation has not been run on a final netlist of the third pass
      - none

@@ -181,4 +181,125 @@ pass 16 with two markers, both beside the keep-out's west side::
     violation type: Metal Spacing   net _006606_ against the keep-out's obstruction, M2, (83.255, 110.232)
     violation type: Metal Spacing   net _041101_ against VDD, M3, (83.697, 95.293)
 
-The ECO stage, the final stage, the views and the sign-off run of route-4 had not run when this record was written.
+eco-1: the ECO stage on route-4
+-------------------------------
+
+``make eco`` on route-4 first stopped in ``flow/eco.tcl``::
+
+    eco: 3 nets at router markers: _006606_ _041101_ VDD
+    Error: eco.tcl, 171 2 of the 3 marker nets found in the database
+
+The router's report names the supply net beside ``_041101_``, whose special wires the stage must not destroy. Supply
+nets are now left out of the marker list, and the signal net beside them is routed again (commit ``fa45a9d``). The
+second attempt ran the extraction (4 minutes), the repair session and the router::
+
+    eco: routed ss max wns 13.38 tns 0.00 ff min wns 0.90 tns 0.00
+    eco: 5 cells added, 0 resized, 0 removed
+    eco: wires of 6 nets destroyed
+
+The router took 50 minutes 50 seconds at a peak of 38.7 GB. Its first pass ended with one marker, the M3 spacing of
+``_041101_`` against the VDD via stack at the foot of the M5 strap that stops at the keep-out's south-west corner.
+That marker flipped between a short and a spacing marker until pass 27, which ended with none. The final stage then
+read +12.69 ps setup at SS and +3.74 ps hold at FF on its own extraction.
+
+Whole sign-off run on eco-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-run`` on the final database of eco-1 took 31 minutes::
+
+    SIGNOFF FAIL mctf (not signed off): 24 passed; failed: routing, slack, clocks, electrical
+
+Routing, slack and electrical failed only because their rows in ``signoff/pending`` were stale: nothing failed
+under them (setup +12.7 ps at SS, hold +3.7 ps at FF, no slew or routing marker). The clocks check failed on two
+items that are real::
+
+    fail port_skew/func/SS/clk: 0.066756 ns (at most 0.04705), u_engine[1].word2[55]$_DFFE_PP_/CLK at 0.4763,
+         mean 0.4095; 2 of 599 port registers over
+    fail slew/func/TT: 64.996 ps (at most 60), u_axis_in.hold_valid$_SDFFE_PN0P_/CLK; 2 of 13879 pins over
+
+Both were traced on the final database at SS. ``u_engine[1].word2[55]`` ends scan chain 2 and
+``u_engine[1].center[122]`` feeds a port; both sit four buffers below the clock gate of u_engine[1], whose ICGx1
+drives its first buffer at an 87 ps slew. ``u_axis_in.hold_valid`` shares the leaf buffer
+``clkbuf_leaf_40_clk_regs`` (BUFx8) with the clock pin of ``u_luma_win[1]``, about 100 um away, 47 fF in all. The
+leaves of the other luma windows and of the output buffer carry their SRAM in the same way (123 to 171 ps at SS on
+the SRAM pins). Every other check passed, among them drc, lvs, ir, power (82.6 mW with the added SRAM figures),
+equiv, rtl, gatesim, bench, coverage and mutants.
+
+Views on eco-1
+~~~~~~~~~~~~~~
+
+The views' check found that ``write_timing_model`` leaves every derate out of every arc (all 558 arcs came out
+equal with and without the SDC's derates), writes only the late clock-to-output delay, and counts the output's
+``set_load`` twice on the load axis (772.5 ps at 10 fF against 751.4 ps measured on ``m_axis_tvalid`` at SS).
+``flow/views.tcl`` now reads derated copies of the cell and SRAM libraries as early and late libraries, carries the
+net derates in early and late copies of the parasitics, writes the clock-to-output tables from the measured early and
+late arrivals into ``mctf_<corner>.lib`` and ``mctf_<corner>_min.lib``, and drives the clock ports at the slew that
+the SDC's driving cell gives them in the final timing.
+
+=====================================  ===============  ===============  ===============  ===============
+largest difference, model - flat (ps)  SS input setup   SS input hold    SS output setup  SS output hold
+=====================================  ===============  ===============  ===============  ===============
+views of route-2 as written            33.75            33.43            23.61            286.51
+derates and early library (route-2)    -6.40            8.06             9.19             -8.01
+the same on eco-1                      -8.44            10.26            11.47            -9.47
+with the clock port slew (eco-1)       11.58            -9.77            -9.32            8.54
+the same on eco-2                      11.50            -10.02           -9.32            8.54
+=====================================  ===============  ===============  ===============  ===============
+
+FF stays within 7.3 ps in the last row. What remains at SS is about 9 ps on every clk and pclk port, of opposite
+sign with and without the clock slew. The check drives the model's lumped clock pin (10.7 fF on clk) through the
+SDC's BUFx2, and that driver's delay there (27.4 to 30.3 ps at SS) is not its delay into the distributed clock net of
+the layout. A scalar Liberty pin cannot carry that difference, so ``check_views`` stays open in ``signoff/pending``.
+
+eco-2: clock fixes in the ECO stage
+-----------------------------------
+
+``flow/eco.tcl`` now fixes both clock misses before its repair, by rules rather than by name:
+
+* every register or SRAM clock pin above 75 ps at SS gets a stronger leaf buffer (BUFx8 to BUFx16f). The limit is
+  60 ps at TT, and the SS slew read 1.43 times the TT figure at ``u_axis_in.hold_valid`` (92.7 against 65.0 ps).
+* a register at a port whose clock arrives more than 1.5 times the port-skew limit after the mean of the port
+  registers (late derated arrival on the flow's extraction, which read 102.5 ps where the sign-off command read 66.8
+  at ``u_engine[1].word2[55]``) moves up its branch onto the first buffer input net that sees the clock by the mean.
+  Only buffers are passed, so the register keeps its gated clock.
+
+Estimated on eco-1's final database before the run, BUFx16f at ``clkbuf_leaf_40_clk_regs`` takes
+``u_axis_in.hold_valid`` from 92.7 to 57.4 ps at SS. On eco-2 the rules picked five leaves and the two registers::
+
+    eco: u_axis_in.hold_valid$_SDFFE_PN0P_/CLK at 92.7 ps at SS, clkbuf_leaf_40_clk_regs BUFx8_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    eco: u_luma_win[0].u_ram/clk at 171.3 ps at SS, clkbuf_leaf_38_clk_regs BUFx8_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    eco: clk 599 port registers, mean clock arrival 407.9 ps
+    eco: u_engine[1].center[122]$_DFFE_PP_/CLK +100.9 ps, moves to clknet_2_0_0_u_engine[1].gclk
+    eco: u_engine[1].word2[55]$_DFFE_PP_/CLK +102.1 ps, moves to clknet_2_0_0_u_engine[1].gclk
+    eco: 15 cells added, 5 resized, 0 removed
+    eco: wires of 24 nets destroyed
+
+Repair then added 4 buffers for slew and 11 for hold, and 24 nets lost their wires. The router ran 56 minutes 48
+seconds at a peak of 38.6 GB and ended its first pass with no marker. Its log lost its first part, because a second
+``make`` started the same stage beside it and truncated the file; the router itself ran undisturbed, and the repair
+log of that second start gave the same ``eco:`` lines as the first. The final stage read::
+
+    worst setup ss 13.91
+    worst hold ss 16.29
+    worst setup ff 148.17
+    worst hold ff 0.69
+
+==========================  ===========  ===========
+final stage, flow's timing  eco-1        eco-2
+==========================  ===========  ===========
+setup at SS (ps)            +12.69       +13.91
+hold at FF (ps)             +3.74        +0.69
+cells added by the ECO      5            15
+leaves upsized              0            5
+clock pins moved            0            2
+==========================  ===========  ===========
+
+The sign-off command's checks of slack and clocks alone on eco-2 (``signoff run signoff/mctf.toml --only
+clocks,slack``, 10 minutes) then passed::
+
+    PASS  slack        39 of 39 items passed, 225 s
+    PASS  clocks       16 of 16 items passed, 610 s
+    figures: period_ns=0.941 setup_slack_ns=0.013911 hold_slack_ns=0.000688
+
+On eco-2 the register-file read keeps +232.4 to +358.2 ps after routing (``scripts/regfile_read_slack.tcl`` on the
+final database and SPEF), and the worst select load, ``u_engine[3].state`` into the port-3 selects, +25.6 ps.

@@ -29,7 +29,9 @@ route-3    detailed route      97,420  not run   not run   none   0         65  
 place-5    detailed placement  97,420  -13.3     -220.9    none   not run   none  23,322      closure.rst
 cts-5      clock tree          97,420  +6.7      0         +6.4   not run   none  24,290      closure.rst
 groute-5   global route        97,420  -14.5     -50.9     +5.0   0         none  24,298      closure.rst
-route-4    detailed route      97,420  not run   not run   none   0         2     24,297      closure.rst
+route-4    detailed route      97,420  +13.4     0         +0.9   0         2     24,297      closure.rst
+eco-1      ECO and sign-off    97,420  +12.7     0         +3.7   none      0     24,298      closure.rst (sign-off run)
+eco-2      ECO, clock fixes    97,420  +13.9     0         +0.7   none      0     24,299      closure.rst, release.rst
 =========  ==================  ======  ========  ========  =====  ========  ====  ==========  ============================
 
 \* ``flow/global_route.tcl`` reads the SDC without ``::clock_tree_built``, so groute-1 was timed with ideal clocks and

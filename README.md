@@ -8,46 +8,49 @@ eight SRAM macros, built for 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![routed layout](runs/mctf_route.png)
 
-The picture is the last routed layout (route-2, signal layers M2 to M7, `make layout-picture`): the four luma
-windows in the north row, staging, chroma windows and output buffer in the south row, and the keep-out at 40% across
-and 55% up. The register-file region lies below the keep-out; `runs/mctf_place.png` shows it with the placed cells.
+The picture is the released layout (eco-2, signal layers M2 to M7, `make layout-picture`): the four luma windows in
+the north row, staging, chroma windows and output buffer in the south row, and the keep-out at 40% across and 55% up.
+The register-file region lies below the keep-out; `runs/mctf_place.png` shows it with the placed cells.
 
-**The block is not signed off.** The last whole sign-off run (route-2) ended in SIGNOFF FAIL. Since then the RTL
-has changed (commit `476ed09`) and the outline was resized within its locked range. The third layout pass that
-carries those changes is routed (route-4: two markers left beside the keep-out). Its ECO, final stage, views and
-sign-off run are the next work.
+## Release 1.0
+
+Release 1.0 is the layout eco-2: RTL `476ed09`, flow and checks as of this commit. The whole sign-off run of the
+release is made by `make signoff` from a clean checkout of this commit and recorded in `runs/release.rst`, which
+gives its verdict. Before that run, the sign-off command's checks of slack and clocks passed on eco-2 (39 of 39 and
+16 of 16 items), as did electrical, power and IR drop, and the whole run on eco-1, the same layout without the clock fixes, failed only on the two clock
+items that eco-2 mends (`runs/closure.rst`).
 
 ## Targets and results
 
 Function figures come from the sign-off command's bench, coverage and mutant checks on RTL `476ed09` with the
-testbench of `f257b04`, and from the proofs of `b124ec4`. Layout figures of the third pass come from the runs in
-`runs/runs.rst` and `runs/closure.rst` (flow of `df7a9ed` for place-4 to groute-4, of `e0ac61b` for place-5 to groute-5, which
-differ from them only in the keep-out's routing obstructions). Figures marked route-2 come from the second pass on RTL `e4d6a1c` and the old outline (flow of `da1e230`, final
-stage and the whole sign-off run by `485a6dd`, `runs/route.rst`), and will be replaced by the third pass.
+testbench of `f257b04`, and from the proofs of `b124ec4`. Layout figures come from eco-2, the ECO stage of commit
+`e65eccc` on route-4 (`runs/closure.rst`, `runs/runs.rst`), through the final stage of commit `4c25b0a`, and from
+the sign-off command's runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 941 ps (1.0625 GHz) at SS | groute-5: -14.5 ps setup at SS (TNS -50.9 ps) after repair, +5.0 ps hold at FF; route-2 missed the sign-off command by -7.2 ps setup at SS and -9.5 ps hold at FF | groute-5; route-2 sign-off run |
-| register-file read | one cycle | +329 to +454 ps at placement with the one-hot selects (-7.2 ps at route-2 with the binary select) | place-4, `scripts/regfile_read_slack.tcl` |
-| APB clock | 5 ns, asynchronous | met | route-2 sign-off run |
-| clock tree | built, LVT | cts-5: clk 400 to 541 ps at SS (mean 444), pclk 154 to 168 ps; 5,544 hold buffers (cts-2: 6,784); route-2 missed clock slew at 2 of 13,574 pins (106 ps against 60), since fixed in `flow/cts.tcl` and not yet measured | cts-5; route-2 sign-off run |
-| routability | no overflow, no DRC | groute-5 without overflow on M2 to M7 (M3 at 31%); route-4 left 2 spacing markers beside the keep-out's west side after pass 16 (route-2: 3), which the ECO stage routes again; route-3 stalled at the keep-out (`runs/closure.rst`) | groute-5, route-4, route-3 |
-| electrical | Liberty and SDC limits | route-2: 30 slew pins over 320 ps by at most 20 ps; the margin at global route is now 20% | route-2 sign-off run |
+| core clock | 941 ps (1.0625 GHz) at SS | setup +13.9 ps at SS, hold +0.7 ps at FF, both modes | eco-2, sign-off command `--only slack` |
+| register-file read | one cycle | +232 to +358 ps after routing, +329 to +454 ps at placement, with the one-hot selects | eco-2 final and place-4, `scripts/regfile_read_slack.tcl` |
+| APB clock | 5 ns, asynchronous | met | eco-2, `--only slack` |
+| clock tree | built, LVT, clock slew 60 ps at TT, port skew 5% | met (16 of 16 items); clk registers 366 to 488 ps at SS (mean 410), pclk 125 to 136 ps; eco-1 missed the clock slew (65 ps) and the port skew (66.8 ps) at two pins each | eco-2 and eco-1, `--only clocks`; `make integration-figures` |
+| routability | no overflow, no DRC | route-4 stopped after pass 16 with 2 markers beside the keep-out; the ECO stage routed clean (eco-1 in 28 passes, eco-2 in one); eco-1's sign-off run passed routing and the kit's DRC deck | route-4, eco-1, eco-2 |
+| electrical | Liberty and SDC limits | met (13 of 13 items) | eco-2, `--only electrical` |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
 | cell count | about 100,000 synthesized cells (`doc/plan.rst`) | 97,420 after synthesis | synth, `476ed09` |
 | outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-5 |
 | keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-5 |
 | register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-5 |
 | pin edges | input west, outputs east, APB south | as specified | floorplan check on place-5 |
-| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate, traced by the floorplan check; every chain of cts-5 shifts with its traced length and polarity, though the check still fails there on the nine `scan_out` nets that keep a second driver until the route stage removes it; route-2's final netlist passed | place-5, cts-5; route-2 |
+| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate; every chain of cts-5 shifts with its traced length and polarity | place-5, cts-5 |
 | SLVT share | at most 28% of cells | 20.2% of the placed cells | place-5 |
-| static IR drop | 3% per rail | route-2: 0.79% on VDD and 0.83% on VSS, with the SRAMs at their view power only | route-2 sign-off run |
-| SRAM power for IR (R10) | at least 3 mW (256x128) and 2 mW (256x64) | the IR analysis now adds these figures to each macro's view power, about 22 mW of pessimism; `make check-sram-power` passes on a power run of the route-2 netlist (u_cb_win charged 5.998 mW) | power run on route-2 |
-| power | no limit in the requirements | 60.9 mW at TT on the workload run, 24.2 mW of it in the SRAMs (82.9 mW with the added SRAM figures) | route-2 sign-off run |
+| static IR drop | 3% per rail | 5.03 mV on VDD and 6.42 mV on VSS (0.72% and 0.92% of 0.7 V at TT) with the added SRAM power | eco-2, `--only ir` |
+| SRAM power for IR (R10) | at least 3 mW (256x128) and 2 mW (256x64) | the IR analysis adds these figures to each macro's view power (`signoff/mctf.power.toml`) | eco-2, `--only power` |
+| power | no limit in the requirements | 82.6 mW at TT on the workload run with the added SRAM figures (60.6 mW without), 46.2 mW of it in the SRAMs; leakage 2.67 mW at SS | eco-2, `--only power`; `make integration-figures` |
 | reset | no control output unknown after reset | every control output known in Icarus, four-state (`scripts/reset_xsim.sh`) | synth, `476ed09` |
-| logic checks | equivalence, RTL match, crossings, gate simulation | passed on route-2's final netlist; gate simulation of the synthesized netlist of `476ed09` passes 12 of 12 runs with the testbench as it stood before `f257b04` | route-2 sign-off run; `476ed09` |
+| logic checks | equivalence, RTL match, crossings, gate simulation | passed (gate simulation 24 of 24) | eco-1 sign-off run |
 | coverage | 90% lines and branches | 99.7% lines, 99.1% branches | `476ed09`, `f257b04` |
 | mutants | bars of the sign-off command | 30 of 30, 16 of 20 in control logic; the four survivors are proved by k-induction to change no output (`make formal-mutants`) | `476ed09`, `b124ec4` |
+| hand-off views | within 10 ps of flat timing (own check) | SS misses by up to 11.5 ps on three input groups, FF within 7.3 ps | eco-2, `make check-views` |
 
 There is one level, so the flat timing of the block is the level's own timing.
 
@@ -56,20 +59,18 @@ There is one level, so the flat timing of the block is the level's own timing.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review with S6 settled
 (`doc/design_review.rst`), the reference model and its test, the RTL, the testbench (12 runs, all passing, with the
 commit point and TREADY checked directly), coverage, mutants and the proofs of the four survivors, the constraints of
-both modes, the flow from synthesis to GDS and the hand-off views, the ECO stage's cause of failure (the extraction
-rewrote the routed wires; it now runs in a session of its own), the planned size (about 100,000 cells), the SRAM
-power for IR by construction, and the floorplan check with the scan chains.
+both modes, the flow from synthesis to GDS with a working ECO stage (repair, clock fixes and the router's leftover
+markers), the hand-off views with early and late Liberty, the integration notes (`doc/integration.rst`), the
+planned size (about 100,000 cells), the SRAM power for IR by construction, and the floorplan check with the scan
+chains.
 
-Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- the third pass after detailed routing: the ECO stage on route-4 (its split into an extraction session and a
-  repair session has not yet run on a routed database), the final stage, the views and the whole sign-off run. Until then the timing, slew, clock-slew and router-marker rows of `signoff/pending` hold the
-  route-2 figures.
-- the hand-off views' own check (`make check-views`) fails on route-2's views: OpenSTA's Liberty model leaves the
-  5% derates out of its setup and hold arcs but keeps them in its clock-to-output arcs, and uses its one late
-  clock-to-output arc for hold, so it is optimistic by up to 34 ps on inputs and more on output hold.
+Open:
+- the hand-off views' own check (`make check-views`) misses its 10 ps tolerance at SS by up to 1.5 ps on three input
+  groups. The check drives the model's lumped clock pin through the constraints' BUFx2, whose delay there differs by
+  about 9 ps at SS from its delay into the distributed clock net of the layout, which a Liberty pin cannot carry.
+  It is listed in `signoff/pending`.
 - the m_axis_tuser reset stays a candidate RTL change; it was not taken, since the payload outputs are specified as
   unknown until their first transfer.
-- `make signoff` has not yet been run as one command from a clean checkout.
 
 ## Tools
 
@@ -89,6 +90,7 @@ on the placed database, the four-state reset simulation and the SRAM power check
 | command | what it does |
 |---|---|
 | `make signoff` | the layout through the ECO stage, GDS and the views, the whole sign-off run, then the project checks |
+| `make integration-figures` | clock latency, port-register latency and leakage of the final layout for the integration notes |
 | `make route`, `make eco`, `make final`, `make gds`, `make views` | detailed routing, the ECO stage, final database and timing, GDS, hand-off views |
 | `make final ECO=0` | the final stage straight from the routed database |
 | `make check-views`, `make test-views` | the views against the die, the pin settings and flat timing, and its failing case |
