@@ -14,18 +14,20 @@ The register-file region lies below the keep-out; `runs/mctf_place.png` shows it
 
 ## Release 1.0
 
-Release 1.0 is the layout eco-2: RTL `476ed09`, flow and checks as of this commit. The whole sign-off run of the
-release is made by `make signoff` from a clean checkout of this commit and recorded in `runs/release.rst`, which
-gives its verdict. Before that run, the sign-off command's checks of slack and clocks passed on eco-2 (39 of 39 and
-16 of 16 items), as did electrical, power and IR drop, and the whole run on eco-1, the same layout without the clock fixes, failed only on the two clock
-items that eco-2 mends (`runs/closure.rst`).
+**Release 1.0 is commit `a99d75e` (tag `v1.0`), and the block is signed off.** Its release run, `make signoff` from a
+clean checkout of that commit, ended in `SIGNOFF PASS mctf: 28 passed` from the sign-off command, and the six project
+checks that follow it passed (`runs/release.rst`, `runs/reports/release-signoff.txt`). The layout is eco-2: route-4
+of RTL `476ed09` with the ECO stage of commit `e65eccc`.
+`signoff run signoff/mctf.toml --release` on the same clone also gave SIGNOFF PASS (29 passed). One project check
+outside `make signoff`, the views check, stays open (below).
 
 ## Targets and results
 
 Function figures come from the sign-off command's bench, coverage and mutant checks on RTL `476ed09` with the
 testbench of `f257b04`, and from the proofs of `b124ec4`. Layout figures come from eco-2, the ECO stage of commit
 `e65eccc` on route-4 (`runs/closure.rst`, `runs/runs.rst`), through the final stage of commit `4c25b0a`, and from
-the sign-off command's runs named in the last column.
+the sign-off command's runs named in the last column. The release run of `a99d75e` gave the same figures for slack,
+power and clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +35,7 @@ the sign-off command's runs named in the last column.
 | register-file read | one cycle | +232 to +358 ps after routing, +329 to +454 ps at placement, with the one-hot selects | eco-2 final and place-4, `scripts/regfile_read_slack.tcl` |
 | APB clock | 5 ns, asynchronous | met | eco-2, `--only slack` |
 | clock tree | built, LVT, clock slew 60 ps at TT, port skew 5% | met (16 of 16 items); clk registers 366 to 488 ps at SS (mean 410), pclk 125 to 136 ps; eco-1 missed the clock slew (65 ps) and the port skew (66.8 ps) at two pins each | eco-2 and eco-1, `--only clocks`; `make integration-figures` |
-| routability | no overflow, no DRC | route-4 stopped after pass 16 with 2 markers beside the keep-out; the ECO stage routed clean (eco-1 in 28 passes, eco-2 in one); eco-1's sign-off run passed routing and the kit's DRC deck | route-4, eco-1, eco-2 |
+| routability | no overflow, no DRC | route-4 stopped after pass 16 with 2 markers beside the keep-out; the ECO stage routed clean (eco-1 in 28 passes, eco-2 in one); routing, the kit's DRC deck and LVS pass | route-4, eco-1, eco-2; release run |
 | electrical | Liberty and SDC limits | met (13 of 13 items) | eco-2, `--only electrical` |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
 | cell count | about 100,000 synthesized cells (`doc/plan.rst`) | 97,420 after synthesis | synth, `476ed09` |
@@ -41,13 +43,13 @@ the sign-off command's runs named in the last column.
 | keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-5 |
 | register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-5 |
 | pin edges | input west, outputs east, APB south | as specified | floorplan check on place-5 |
-| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate; every chain of cts-5 shifts with its traced length and polarity | place-5, cts-5 |
-| SLVT share | at most 28% of cells | 20.2% of the placed cells | place-5 |
+| scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate; every chain of the final netlist shifts with its traced length and polarity (`make scan-shift`) | release run |
+| SLVT share | at most 28% of cells | 18.6% of the final cells (20.2% at placement) | release run, place-5 |
 | static IR drop | 3% per rail | 5.03 mV on VDD and 6.42 mV on VSS (0.72% and 0.92% of 0.7 V at TT) with the added SRAM power | eco-2, `--only ir` |
 | SRAM power for IR (R10) | at least 3 mW (256x128) and 2 mW (256x64) | the IR analysis adds these figures to each macro's view power (`signoff/mctf.power.toml`) | eco-2, `--only power` |
 | power | no limit in the requirements | 82.6 mW at TT on the workload run with the added SRAM figures (60.6 mW without), 46.2 mW of it in the SRAMs; leakage 2.67 mW at SS | eco-2, `--only power`; `make integration-figures` |
 | reset | no control output unknown after reset | every control output known in Icarus, four-state (`scripts/reset_xsim.sh`) | synth, `476ed09` |
-| logic checks | equivalence, RTL match, crossings, gate simulation | passed (gate simulation 24 of 24) | eco-1 sign-off run |
+| logic checks | equivalence, RTL match, crossings, gate simulation | passed (gate simulation 24 of 24) | release run |
 | coverage | 90% lines and branches | 99.7% lines, 99.1% branches | `476ed09`, `f257b04` |
 | mutants | bars of the sign-off command | 30 of 30, 16 of 20 in control logic; the four survivors are proved by k-induction to change no output (`make formal-mutants`) | `476ed09`, `b124ec4` |
 | hand-off views | within 10 ps of flat timing (own check) | SS misses by up to 11.5 ps on three input groups, FF within 7.3 ps | eco-2, `make check-views` |
