@@ -249,7 +249,9 @@ the same on eco-2                      11.50            -10.02           -9.32  
 FF stays within 7.3 ps in the last row. What remains at SS is about 9 ps on every clk and pclk port, of opposite
 sign with and without the clock slew. The check drives the model's lumped clock pin (10.7 fF on clk) through the
 SDC's BUFx2, and that driver's delay there (27.4 to 30.3 ps at SS) is not its delay into the distributed clock net of
-the layout. A scalar Liberty pin cannot carry that difference, so ``check_views`` stays open in ``signoff/pending``.
+the layout. A scalar Liberty pin cannot carry that difference, so ``check_views`` stays open in ``signoff/pending``. Its
+failing case, ``make test-views`` on eco-2's views, gave its four expected lines (a taller LEF, a pin off its edge,
+an SS clock-to-output arc 50 ps slower and an FF early arc 50 ps faster).
 
 eco-2: clock fixes in the ECO stage
 -----------------------------------
