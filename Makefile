@@ -73,7 +73,7 @@ $(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
 	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
 
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
-	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
 
 # The final stage reads the ECO database; ECO=0 takes the routed database as it is
 ECO ?= 1
@@ -128,8 +128,8 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 $(BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/8_1_eco_extract.log 2>&1 || { tail -20 $(BUILD)/8_1_eco_extract.log; exit 1; }
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/8_1_eco.log 2>&1 || { tail -20 $(BUILD)/8_1_eco.log; exit 1; }
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl > $(BUILD)/8_1_eco_route.log 2>&1 || { tail -20 $(BUILD)/8_1_eco_route.log; exit 1; }
-	@grep -hE '^eco:|DRT-0199|Design area' $(BUILD)/8_1_eco.log $(BUILD)/8_1_eco_route.log | tail -8
+	THREADS=$(ROUTE_THREADS) bash flow/eco_route.sh $(BUILD)
+	@grep -hE '^eco:|^eco_route:|DRT-0199|Design area' $(BUILD)/8_1_eco.log $(BUILD)/8_1_eco_route.log | tail -8
 
 # final.tcl writes 9_final.odb, .def, .lef, .v, _logic.v and reports/9_final_cuts.rpt ahead of
 # the SPEF, so the SPEF stands for the whole set.

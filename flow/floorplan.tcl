@@ -37,8 +37,94 @@ set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
 set keepout_box [list [to_dbu $keepout_x0] [to_dbu $keepout_y0] [to_dbu $keepout_x1] [to_dbu $keepout_y1]]
 odb::dbBlockage_create $block {*}$keepout_box
 
+# Routing obstructions: one box on every blocked layer, the keep-out grown outward at each side
+# by the least amount that lets a via sit on the first free track beside it. With the edges on
+# the keep-out box itself, the M3 track 27 nm west of it (83.241 um) was free for M3 wires, but a
+# via to M2 there ends its M2 enclosure 13 nm from the obstruction, against a spacing of 18 nm.
+# That line end was the router's last marker in route-1, route-2, route-4 and the rebuild of
+# route-4 (net _006606_ at x 83.255 to 83.268), and passes 8 to 16 were spent on it. Growing each
+# layer onto its own grid (route-3) staggered the edges from layer to layer and was worse, so the
+# box is the same on every layer. For each side, the growth d (0 to 0.2 um, in database units) is
+# the least for which, on every blocked routing layer running along that side, the last track that
+# clears the edge by the layer's spacing also clears it with the enclosure of each default via
+# onto the signal layers above and below, by that layer's spacing. A track counts as free from
+# 4 nm short of the layer's clearance, so that no edge is left at a border case of either rule.
+proc via_extents {tech} {
+  # For each pair of adjacent layers, the half-extents across x and y of each layer's enclosure
+  # in the default via between them
+  set extents {}
+  foreach via [$tech getVias] {
+    if {![$via isDefault]} continue
+    set shapes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      dict set shapes [$layer getName] [list         [expr {max(-[$box xMin], [$box xMax])}] [expr {max(-[$box yMin], [$box yMax])}]]
+    }
+    if {[dict size $shapes] != 2} continue
+    lassign [dict keys $shapes] a b
+    dict set extents $a,$b $shapes
+    dict set extents $b,$a $shapes
+  }
+  return $extents
+}
+proc keepout_growth {side edge} {
+  global block tech keepout_layers signal_layers dbu
+  set extents [via_extents $tech]
+  # Layers that run along the side: vertical ones at the west and east, horizontal ones at the south and north
+  set along [expr {$side in {west east} ? "VERTICAL" : "HORIZONTAL"}]
+  set axis [expr {$side in {west east} ? "x" : "y"}]
+  set sign [expr {$side in {west south} ? -1 : 1}]
+  set signal_names [lmap name $signal_layers {string toupper $name}]
+  set signal_levels [lmap name $signal_names {[$tech findLayer $name] getRoutingLevel}]
+  set lo [lindex [lsort -integer $signal_levels] 0]
+  set hi [lindex [lsort -integer $signal_levels] end]
+  for {set growth 0} {$growth <= [expr {int(0.2 * $dbu)}]} {incr growth} {
+    set position [expr {$edge + $sign * $growth}]
+    set good 1
+    foreach name $keepout_layers {
+      set layer [$tech findLayer $name]
+      set level [$layer getRoutingLevel]
+      if {$level < $lo || $level > $hi || [$layer getDirection] ne $along} continue
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} continue
+      set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+      set clear [expr {[$layer getWidth] / 2 + [$layer getSpacing] - int(0.004 * $dbu)}]
+      # The last track outside the obstruction whose wire clears it by the spacing
+      set last ""
+      foreach track $tracks {
+        set gap [expr {$sign * ($track - $position)}]
+        if {$gap >= $clear && ($last eq "" || $gap < $sign * ($last - $position))} {
+          set last $track
+        }
+      }
+      if {$last eq ""} continue
+      foreach other_level [list [expr {$level - 1}] [expr {$level + 1}]] {
+        if {$other_level < $lo || $other_level > $hi} continue
+        set other [$tech findRoutingLayer $other_level]
+        set key "$name,[$other getName]"
+        if {![dict exists $extents $key]} {
+          error "floorplan: no default via between $name and [$other getName]"
+        }
+        lassign [dict get $extents $key [$other getName]] extent_x extent_y
+        set extent [expr {$axis eq "x" ? $extent_x : $extent_y}]
+        if {$sign * ($last - $position) - $extent < [$other getSpacing]} {
+          set good 0
+        }
+      }
+    }
+    if {$good} {
+      return $growth
+    }
+  }
+  error "floorplan: no growth up to 0.2 um clears the keep-out's $side side for vias"
+}
+lassign $keepout_box box_x0 box_y0 box_x1 box_y1
+set obstruction_box [list   [expr {$box_x0 - [keepout_growth west $box_x0]}] [expr {$box_y0 - [keepout_growth south $box_y0]}]   [expr {$box_x1 + [keepout_growth east $box_x1]}] [expr {$box_y1 + [keepout_growth north $box_y1]}]]
+puts "floorplan: keep-out [lmap value $keepout_box {format %.3f [expr {double($value) / $dbu}]}],\
+ obstruction on $keepout_layers [lmap value $obstruction_box {format %.3f [expr {double($value) / $dbu}]}]"
 foreach layer $keepout_layers {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$obstruction_box
 }
 
 # Rows stop short of the keep-out by a halo on its west and east sides, so no tap or rail lands

@@ -17,7 +17,7 @@ the router's result depends on its thread count and it runs alone.
 | `cts` | `flow/cts.tcl` | `6_cts.odb` and the clock, timing, slew and area reports |
 | `groute` | `flow/global_route.tcl` | `7_groute.odb`, repaired on global-route parasitics, with timing, slew and area reports |
 | `route` | `flow/detail_route.tcl` | `8_route.odb`, with fill and decaps, and the router's marker report |
-| `eco` | `flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again |
+| `eco` | `flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.sh`, `flow/eco_route.tcl` | `8_1_eco.odb`: repair on extracted parasitics and the nets at router markers routed again |
 | `final` | `flow/final.tcl`, `flow/final_timing.tcl` | `9_final.odb`, `.def`, `.v`, `.spef`, `.lef`, timing at SS and FF, from `8_1_eco.odb` (from `8_route.odb` with `ECO=0`) |
 | `gds` | `flow/gds.py` (KLayout) | `9_final.gds` |
 | `views` | `flow/views.tcl` | `views/`: LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC |
@@ -71,6 +71,18 @@ The keep-out is 20 x 20 um, centred 40% across and 55% up the core. It is a hard
 routing obstructions on M1 to M7, and the rows are cut 0.432 um (8 sites) short of its west and east edges, so
 no tap or rail ends up inside and no cell's pins sit against the obstructions. With rows up to the edge, the
 first routing run (route-1) kept three spacing markers there.
+
+The obstructions cover the keep-out box and are one box on every layer, grown outward on each side by the
+least amount (searched in 1 nm steps up to 0.2 um) for which the last track of each layer running along that
+side that clears the edge by the layer's spacing, less 4 nm, also clears it with the enclosure of each default
+via onto the signal layers above and below. With the obstructions on the box itself, the M3 track 27 nm west
+of it (x 83.241 um) was free for M3 wires, but a via to M2 there ends its M2 enclosure 13 nm from the
+obstruction, against a spacing of 18 nm. That line end (net `_006606_` at x 83.255 to 83.268 in route-4 and
+in a rebuild of it) was the router's last marker, and passes 8 to 16 were spent on it, mostly on one thread.
+On the east side the M5 track 40 nm from the edge took vias whose M4 enclosure came 17 nm from it, against
+24 nm. The growth is 9 nm on the west, 11 nm on the south, 9 nm on the east and 3 nm on the north
+(`floorplan:` line of `2_floorplan.log`); route-3 had grown each layer onto its own grid instead, which
+staggered the edges from layer to layer by up to 0.16 um and stalled at the keep-out's corners.
 The register file region lies south of the keep-out, is inclusive, and is sized for the u_regfile cells at
 50% density. At present it takes 13% of the core, against a limit of 20%. It stops 5.4 um short of the
 u_cb_win pins. OpenROAD's detailed placer treats every region as a fence, so before legalization the flow adds
@@ -137,6 +149,13 @@ Detailed routing uses M2 to M7 and stops after 17 passes (0 to 16). route-1 had 
 the tenth pass and spent 54 more on them. At about 250,000 instances with fill it needs 35 GB or more, so no
 other large job can run beside it on this machine.
 
+The router does not repeat itself at a fixed thread count on this design. A rebuild from an empty build
+folder gave the same global-route database figures as groute-5 and, at 12 threads, the same 25,654 markers as
+route-4 at the end of pass 0, but 4,400 against 4,320 after pass 1, 109 against 87 after pass 4, one marker
+against two after pass 16, and 2 h 56 min against 1 h 45 min. What diverges inside the router was not
+isolated. The flow therefore treats a routed database as one of many that the route stage can give: the ECO
+stage takes whatever markers, slack and slew it finds, and nothing downstream depends on one particular route.
+
 `flow/eco_extract.tcl` extracts the routed layout with OpenRCX in a session whose database is not written, because
 the extraction rewrites the routed wires and the router then reads them back as a block full of markers (1.38
 million in the first pass on route-2). `flow/eco.tcl` reads the untouched routed database with that SPEF, times it
@@ -151,6 +170,17 @@ pins, cells or cell places changed, and every net that the router's report names
 global routing is completed incrementally and the database is written as `8_1_eco_placed.odb`. `flow/eco_route.tcl`
 puts the fill back and routes it in a session of its own without a pass limit. The final stage reads
 `8_1_eco.odb` unless `make ... ECO=0` is given.
+
+The ECO router reads back every wire that the stage left in place, and it can stop with DRT-1231 ("Pin ... does
+not have access point") when a marker's worker reaches a pin whose net kept wires: the rebuild of route-4
+stopped so in the ECO router's third pass at `u_filter.feed[283]$_DFFE_PP_/SE`, a pin whose cell and neighbours
+the ECO had not moved. `flow/eco_route.sh` runs `flow/eco_route.tcl` and, at such a stop, adds the named pin to
+`8_1_eco_reroute.txt` and routes again from `8_1_eco_placed.odb` with that pin's net stripped of its wires as
+well, so that the router routes it from its guides like the nets that the ECO changed. A pin named twice, a stop
+of any other kind, or a fourth stop fails the stage. Each attempt keeps its log (`8_1_eco_route_N.log`), and the
+routed one is copied to `8_1_eco_route.log`. `tests/cases/eco_route/run.sh` plays these cases against a
+stand-in router in CI. Why the router's pin access misses a pin whose net kept its wires was not found inside
+the router; the remedy is the one that the sign-off command's notes on ASAP7 give for this stop.
 
 `flow/final.tcl` writes the database and DEF before extraction, then the netlist with and without physical cells,
 the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The kit has one extraction corner, which serves
