@@ -2,8 +2,10 @@
 
 THREADS ?= 4
 # Detailed routing needs about 38 GB and runs alone, so it takes 12 threads whatever THREADS is.
-# The router's result depends on its thread count, which is pinned here.
 ROUTE_THREADS = 12
+# The other stages that write the layout or its parasitics run at a pinned count too. Their databases
+# depend on it: at 8 and 12 threads the clock tree stage mirrored one hold buffer differently.
+LAYOUT_THREADS = 8
 BUILD ?= build/mctf
 RTL_FILES ?= rtl/files.f
 FLOW_HOME ?= /opt/orfs/flow
@@ -37,7 +39,8 @@ views: $(addprefix $(BUILD)/views/mctf,.lef .v .spef .sdc _ss.lib _ff.lib _ss_mi
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sha256 of the inputs and is rewritten only when that list changes, so a
-# touched but unchanged file leaves the checkpoints alone.
+# touched but unchanged file leaves the checkpoints alone. The layout stages'
+# stamps also hold their thread count.
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
@@ -49,31 +52,31 @@ $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(RTL_SOURCES) flow/synth.tcl flow/abc.script flow/cell_count.py flow/settings.tcl,)
 
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call content_stamp,$(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS))
+	$(call content_stamp,$(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS),threads $(LAYOUT_THREADS))
 
 $(STAMPS)/scan.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call content_stamp,$(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETTINGS))
+	$(call content_stamp,$(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETTINGS),threads $(LAYOUT_THREADS))
 
 $(STAMPS)/pdn.sha: $(BUILD)/2_scan.odb FORCE
-	$(call content_stamp,$(BUILD)/2_scan.odb flow/pdn.tcl $(SETTINGS))
+	$(call content_stamp,$(BUILD)/2_scan.odb flow/pdn.tcl $(SETTINGS),threads $(LAYOUT_THREADS))
 
 $(STAMPS)/global_place.sha: $(BUILD)/3_pdn.odb FORCE
-	$(call content_stamp,$(BUILD)/3_pdn.odb flow/global_place.tcl constraints/func.sdc $(SETTINGS))
+	$(call content_stamp,$(BUILD)/3_pdn.odb flow/global_place.tcl constraints/func.sdc $(SETTINGS),threads $(LAYOUT_THREADS))
 
 $(STAMPS)/place.sha: $(BUILD)/4_global_place.odb FORCE
-	$(call content_stamp,$(BUILD)/4_global_place.odb flow/detail_place.tcl constraints/func.sdc $(SETTINGS))
+	$(call content_stamp,$(BUILD)/4_global_place.odb flow/detail_place.tcl constraints/func.sdc $(SETTINGS),threads $(LAYOUT_THREADS))
 
 $(STAMPS)/cts.sha: $(BUILD)/5_place.odb FORCE
-	$(call content_stamp,$(BUILD)/5_place.odb flow/cts.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+	$(call content_stamp,$(BUILD)/5_place.odb flow/cts.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl,threads $(LAYOUT_THREADS))
 
 $(STAMPS)/groute.sha: $(BUILD)/6_cts.odb FORCE
-	$(call content_stamp,$(BUILD)/6_cts.odb flow/global_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+	$(call content_stamp,$(BUILD)/6_cts.odb flow/global_route.tcl constraints/func.sdc $(SETTINGS) flow/load_corners.tcl,threads $(LAYOUT_THREADS))
 
 $(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
-	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS))
+	$(call content_stamp,$(BUILD)/7_groute.odb flow/detail_route.tcl $(SETTINGS),threads $(ROUTE_THREADS))
 
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
-	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh constraints/func.sdc $(SETTINGS) flow/load_corners.tcl)
+	$(call content_stamp,$(BUILD)/8_route.odb $(BUILD)/reports/8_route_drc.rpt flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh constraints/func.sdc $(SETTINGS) flow/load_corners.tcl,threads $(ROUTE_THREADS))
 
 # The final stage reads the ECO database; ECO=0 takes the routed database as it is
 ECO ?= 1
@@ -98,27 +101,27 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	python3 flow/cell_count.py $(BUILD)/1_synth_named.v mctf | tee $(BUILD)/1_synth_units.rpt
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 
 $(BUILD)/2_scan.odb: $(STAMPS)/scan.sha
-	$(OPENROAD) flow/scan_replace.tcl > $(BUILD)/2_scan.log 2>&1 || { tail -20 $(BUILD)/2_scan.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/scan_replace.tcl > $(BUILD)/2_scan.log 2>&1 || { tail -20 $(BUILD)/2_scan.log; exit 1; }
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
-	$(OPENROAD) flow/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || { tail -20 $(BUILD)/3_pdn.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || { tail -20 $(BUILD)/3_pdn.log; exit 1; }
 
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place.sha
-	$(OPENROAD) flow/global_place.tcl > $(BUILD)/4_global_place.log 2>&1 || { grep -E '^FAIL|ERROR' $(BUILD)/4_global_place.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/global_place.tcl > $(BUILD)/4_global_place.log 2>&1 || { grep -E '^FAIL|ERROR' $(BUILD)/4_global_place.log; exit 1; }
 
 $(BUILD)/5_place.odb: $(STAMPS)/place.sha
-	$(OPENROAD) flow/detail_place.tcl > $(BUILD)/5_place.log 2>&1 || { tail -20 $(BUILD)/5_place.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/detail_place.tcl > $(BUILD)/5_place.log 2>&1 || { tail -20 $(BUILD)/5_place.log; exit 1; }
 	@grep -E '^(tns|wns)|^Design area' $(BUILD)/5_place.log
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
-	$(OPENROAD) flow/cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
 	@grep -E '^(tns|wns|cts:)|^Design area' $(BUILD)/6_cts.log
 
 $(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
-	$(OPENROAD) flow/global_route.tcl > $(BUILD)/7_groute.log 2>&1 || { tail -20 $(BUILD)/7_groute.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/global_route.tcl > $(BUILD)/7_groute.log 2>&1 || { tail -20 $(BUILD)/7_groute.log; exit 1; }
 	@grep -E '^groute:|GRT-0018' $(BUILD)/7_groute.log
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.sha
@@ -126,7 +129,7 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 	@grep -E 'DRT-0198|Design area|violations' $(BUILD)/8_route.log | tail -5
 
 $(BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha
-	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/8_1_eco_extract.log 2>&1 || { tail -20 $(BUILD)/8_1_eco_extract.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/eco_extract.tcl > $(BUILD)/8_1_eco_extract.log 2>&1 || { tail -20 $(BUILD)/8_1_eco_extract.log; exit 1; }
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/8_1_eco.log 2>&1 || { tail -20 $(BUILD)/8_1_eco.log; exit 1; }
 	THREADS=$(ROUTE_THREADS) bash flow/eco_route.sh $(BUILD)
 	@grep -hE '^eco:|^eco_route:|DRT-0199|Design area' $(BUILD)/8_1_eco.log $(BUILD)/8_1_eco_route.log | tail -8
@@ -134,7 +137,7 @@ $(BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha
 # final.tcl writes 9_final.odb, .def, .lef, .v, _logic.v and reports/9_final_cuts.rpt ahead of
 # the SPEF, so the SPEF stands for the whole set.
 $(BUILD)/9_final.spef: $(STAMPS)/final.sha
-	$(OPENROAD) flow/final.tcl > $(BUILD)/9_final.log 2>&1 || { tail -20 $(BUILD)/9_final.log; exit 1; }
+	THREADS=$(LAYOUT_THREADS) $(OPENROAD) flow/final.tcl > $(BUILD)/9_final.log 2>&1 || { tail -20 $(BUILD)/9_final.log; exit 1; }
 	@grep -E 'RCX-0(040|107)' $(BUILD)/9_final.log
 
 $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.spef

@@ -3,8 +3,8 @@
 mctf is laid out as one flat ASAP7 block with eight SRAMs, timed at the SS corner. The flow is a set of plain
 Yosys and OpenROAD scripts, one per stage, and each stage leaves a checkpoint in the build folder. `make` runs
 it through detailed placement. The build folder is `build/mctf` unless `BUILD` says otherwise, and every tool
-uses `THREADS` threads (4 by default). Detailed routing and the ECO stage always take 12 (`ROUTE_THREADS`), since
-the router's result depends on its thread count and it runs alone.
+uses `THREADS` threads (4 by default). Detailed routing and the ECO stage always take 12 (`ROUTE_THREADS`), so
+that every route runs alone at one thread count.
 
 | Target | Script | Checkpoint |
 |---|---|---|
@@ -72,17 +72,16 @@ routing obstructions on M1 to M7, and the rows are cut 0.432 um (8 sites) short 
 no tap or rail ends up inside and no cell's pins sit against the obstructions. With rows up to the edge, the
 first routing run (route-1) kept three spacing markers there.
 
-The obstructions cover the keep-out box and are one box on every layer, grown outward on each side by the
-least amount (searched in 1 nm steps up to 0.2 um) for which the last track of each layer running along that
-side that clears the edge by the layer's spacing, less 4 nm, also clears it with the enclosure of each default
-via onto the signal layers above and below. With the obstructions on the box itself, the M3 track 27 nm west
-of it (x 83.241 um) was free for M3 wires, but a via to M2 there ends its M2 enclosure 13 nm from the
-obstruction, against a spacing of 18 nm. That line end (net `_006606_` at x 83.255 to 83.268 in route-4 and
-in a rebuild of it) was the router's last marker, and passes 8 to 16 were spent on it, mostly on one thread.
-On the east side the M5 track 40 nm from the edge took vias whose M4 enclosure came 17 nm from it, against
-24 nm. The growth is 9 nm on the west, 11 nm on the south, 9 nm on the east and 3 nm on the north
-(`floorplan:` line of `2_floorplan.log`); route-3 had grown each layer onto its own grid instead, which
-staggered the edges from layer to layer by up to 0.16 um and stalled at the keep-out's corners.
+The obstructions are the keep-out box itself, the same box on every layer. On that box the M3 track 27 nm west
+of it (x 83.241 um) is free for M3 wires, but a via to M2 there ends its M2 enclosure 13 nm from the
+obstruction, against a spacing of 18 nm. That line end (net `_006606_` at x 83.255 to 83.268 in route-4 and in
+a rebuild of it) is the router's last marker, and passes 8 to 16 go on it, mostly on one thread; the ECO stage's
+router clears it. Two ways of moving the edges off such tracks were routed and were worse: route-3 grew each
+layer onto its own grid, which staggered the edges from layer to layer by up to 0.16 um and stalled at the
+keep-out's corners, and route-5 grew one box on every layer by 3 to 11 nm so that the first free track beside
+each side also took vias, whose markers after pass 5 stood at three of the keep-out's corners and which still had
+7 after 12 passes (`runs/rebuild.rst`). So the edges stay on the keep-out box, and the marker stays an open item.
+
 The register file region lies south of the keep-out, is inclusive, and is sized for the u_regfile cells at
 50% density. At present it takes 13% of the core, against a limit of 20%. It stops 5.4 um short of the
 u_cb_win pins. OpenROAD's detailed placer treats every region as a fence, so before legalization the flow adds
@@ -149,12 +148,13 @@ Detailed routing uses M2 to M7 and stops after 17 passes (0 to 16). route-1 had 
 the tenth pass and spent 54 more on them. At about 250,000 instances with fill it needs 35 GB or more, so no
 other large job can run beside it on this machine.
 
-The router does not repeat itself at a fixed thread count on this design. A rebuild from an empty build
-folder gave the same global-route database figures as groute-5 and, at 12 threads, the same 25,654 markers as
-route-4 at the end of pass 0, but 4,400 against 4,320 after pass 1, 109 against 87 after pass 4, one marker
-against two after pass 16, and 2 h 56 min against 1 h 45 min. What diverges inside the router was not
-isolated. The flow therefore treats a routed database as one of many that the route stage can give: the ECO
-stage takes whatever markers, slack and slew it finds, and nothing downstream depends on one particular route.
+A rebuild from an empty build folder gave the same global-route figures as groute-5 and, at 12 threads, the
+same 25,654 markers as route-4 at the end of pass 0, but 4,400 against 4,320 after pass 1, one marker against two
+after pass 16, and 2 h 56 min against 1 h 45 min. The two global-route databases were made at different thread
+counts (8 and 12) and were not compared byte for byte, and on a 9,833-instance block the router gave byte-identical
+results in six runs at 1, 2 and 4 threads (`runs/rebuild.rst`), so what made the two routes differ was not found.
+The flow treats a routed database as one of many that the route stage can give: the ECO stage takes whatever
+markers, slack and slew it finds, and nothing downstream depends on one particular route.
 
 `flow/eco_extract.tcl` extracts the routed layout with OpenRCX in a session whose database is not written, because
 the extraction rewrites the routed wires and the router then reads them back as a block full of markers (1.38
