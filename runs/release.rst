@@ -51,3 +51,7 @@ compared the recorded figures of ``signoff.csv``::
 
 Nothing in the release run differed from the figures that the README gave beforehand. The views check was not part
 of it and stays open as above.
+
+Because the flow rebuilt nothing, this run does not meet the requirements' sign-off, which asks ``make signoff`` to
+rebuild every stage from a clean checkout. Two such rebuilds from an empty build folder, of ``f3eddb6`` and of
+``cca19b3``, are recorded in ``rebuild.rst``. Neither reached a sign-off run.

@@ -14,12 +14,21 @@ The register-file region lies below the keep-out; `runs/mctf_place.png` shows it
 
 ## Release 1.0
 
-**Release 1.0 is commit `a99d75e` (tag `v1.0`), and the block is signed off.** Its release run, `make signoff` from a
+**Release 1.0 is commit `a99d75e` (tag `v1.0`). Its layout passed the sign-off command, but the block is not
+signed off as the requirements define it, since no `make signoff` from a clean checkout has yet rebuilt it and
+passed (below).** Its release run, `make signoff` from a
 clean checkout of that commit, ended in `SIGNOFF PASS mctf: 28 passed` from the sign-off command, and the six project
 checks that follow it passed (`runs/release.rst`, `runs/reports/release-signoff.txt`). The layout is eco-2: route-4
 of RTL `476ed09` with the ECO stage of commit `e65eccc`.
 `signoff run signoff/mctf.toml --release` on the same clone also gave SIGNOFF PASS (29 passed). One project check
 outside `make signoff`, the views check, stays open (below).
+
+That release run reused the build cache in which eco-2 had been made, so the flow rebuilt nothing. A rebuild from an
+empty build folder has not yet given SIGNOFF PASS, so release 1.0.1 (the same design, rebuilt from a clean checkout)
+is not made yet. The rebuild of `f3eddb6` stopped in the ECO stage's router with DRT-1231, a pin without access point.
+Commit `cca19b3` routes the net at such a stop afresh, keeps the keep-out's obstructions on its box, and pins the
+layout stages' thread count. Its rebuild from an empty build folder reached the ECO stage's router, which stopped at
+the same pin again and was routing its second attempt when the run was stopped (`runs/rebuild.rst`).
 
 ## Targets and results
 
@@ -67,6 +76,12 @@ planned size (about 100,000 cells), the SRAM power for IR by construction, and t
 chains.
 
 Open:
+- `make signoff` from a clean checkout with an empty build folder has not yet given SIGNOFF PASS, so release 1.0
+  rests on a layout made in a working build folder. The rebuild of `cca19b3` was stopped in the ECO stage's second
+  router attempt, after the first stopped with DRT-1231 at `u_filter.feed[283]$_DFFE_PP_/SE`, the same pin as in
+  the rebuild of `f3eddb6`. By its stage times the whole rebuild needs about seven hours (`runs/rebuild.rst`).
+- every route ends with a few router markers beside the keep-out (M2 line ends at its west edge, and signal wires
+  against the supply vias at its south-west corner), which the ECO stage's router has to clear.
 - the hand-off views' own check (`make check-views`) misses its 10 ps tolerance at SS by up to 1.5 ps on three input
   groups. The check drives the model's lumped clock pin through the constraints' BUFx2, whose delay there differs by
   about 9 ps at SS from its delay into the distributed clock net of the layout, which a Liberty pin cannot carry.

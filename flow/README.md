@@ -2,9 +2,10 @@
 
 mctf is laid out as one flat ASAP7 block with eight SRAMs, timed at the SS corner. The flow is a set of plain
 Yosys and OpenROAD scripts, one per stage, and each stage leaves a checkpoint in the build folder. `make` runs
-it through detailed placement. The build folder is `build/mctf` unless `BUILD` says otherwise, and every tool
-uses `THREADS` threads (4 by default). Detailed routing and the ECO stage always take 12 (`ROUTE_THREADS`), so
-that every route runs alone at one thread count.
+it through detailed placement. The build folder is `build/mctf` unless `BUILD` says otherwise. Synthesis and the
+checks use `THREADS` threads (4 by default). The stages that write the layout take 8 (`LAYOUT_THREADS`) and
+detailed routing and the ECO stage's repair and router take 12 (`ROUTE_THREADS`), whatever `THREADS` is, because
+their databases depend on the thread count.
 
 | Target | Script | Checkpoint |
 |---|---|---|
@@ -148,13 +149,16 @@ Detailed routing uses M2 to M7 and stops after 17 passes (0 to 16). route-1 had 
 the tenth pass and spent 54 more on them. At about 250,000 instances with fill it needs 35 GB or more, so no
 other large job can run beside it on this machine.
 
-A rebuild from an empty build folder gave the same global-route figures as groute-5 and, at 12 threads, the
-same 25,654 markers as route-4 at the end of pass 0, but 4,400 against 4,320 after pass 1, one marker against two
-after pass 16, and 2 h 56 min against 1 h 45 min. The two global-route databases were made at different thread
-counts (8 and 12) and were not compared byte for byte, and on a 9,833-instance block the router gave byte-identical
-results in six runs at 1, 2 and 4 threads (`runs/rebuild.rst`), so what made the two routes differ was not found.
-The flow treats a routed database as one of many that the route stage can give: the ECO stage takes whatever
-markers, slack and slew it finds, and nothing downstream depends on one particular route.
+The router is not shown to repeat itself on this design, so the flow treats a routed database as one of many that
+the route stage can give. The ECO stage takes whatever markers, slack and slew it finds, and nothing downstream
+depends on one particular route. Three routes of the same netlist and floorplan at 12 threads ended pass 0 with
+25,654 markers (route-4 and a rebuild of it) and 25,522 (route-6, a rebuild of commit `cca19b3`), and differed from pass 1 on. route-4's
+global-route database was made at 12 threads and the other two at 8, and the clock tree stage mirrors one hold
+buffer differently at those two counts, so the layout stages now run at a pinned count (`LAYOUT_THREADS`). The
+rebuild and route-6 started from global routes made by the same scripts at 8 threads, with equal figures, but on
+two machines of the same kind, and the rebuild's database was not kept. On a 9,833-instance block the router gave
+byte-identical results in six runs at 1, 2 and 4 threads (`runs/rebuild.rst`). What makes the full-size routes
+differ was not found.
 
 `flow/eco_extract.tcl` extracts the routed layout with OpenRCX in a session whose database is not written, because
 the extraction rewrites the routed wires and the router then reads them back as a block full of markers (1.38
