@@ -1,5 +1,9 @@
 # Physical flow of mctf, synthesis through clock tree synthesis
 
+# A recipe fails when any command of a pipe fails, not only the last
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 THREADS ?= 4
 # Detailed routing needs about 38 GB and runs alone, so it takes 12 threads whatever THREADS is.
 ROUTE_THREADS = 12
@@ -189,7 +193,7 @@ integration-figures: $(BUILD)/9_final.odb $(BUILD)/9_final.spef $(addprefix $(BU
 
 .PHONY: check-views test-views
 
-# Hand-off views against the final layout: the LEF against the die and the pin settings, and each Liberty
+# Hand-off views against the final layout: the LEF against the die, the keep-out and the pin settings, and each Liberty
 # model's port slack against flat timing at its corner (four sessions, 4 threads, about 3 minutes)
 check-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib _ss_min.lib _ff_min.lib)
 	WORK=$(BUILD)/check_views LAYOUT_DB=$(BUILD)/9_final.odb SPEF=$(BUILD)/9_final.spef VIEWS=$(BUILD)/views \
@@ -197,7 +201,8 @@ check-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib _ss_min.lib _f
 	  || { grep -E '^FAIL|worst slack|Error' $(BUILD)/check_views.log; exit 1; }
 	@grep -E 'worst slack|^check_views' $(BUILD)/check_views.log
 
-# Failing case: the views with a taller LEF, a pin on the wrong edge and a slower SS clock-to-output arc (about 3 minutes)
+# Failing case: the views with a taller LEF, a pin on the wrong edge, an obstructed keep-out, a gap in the obstruction
+# and slower and faster clock-to-output arcs (about 3 minutes)
 test-views: $(addprefix $(BUILD)/views/mctf,.lef _ss.lib _ff.lib _ss_min.lib _ff_min.lib)
 	bash tests/cases/views/run.sh $(BUILD)
 
@@ -291,20 +296,31 @@ layout-picture: $(BUILD)/9_final.def
 	  -rd layers="$(ROUTED_LAYERS)" \
 	  -rd lefs="$$(tclsh flow/lef_list.tcl)" -r flow/layout_image.py
 
-signoff-run: $(BUILD)/9_final.gds views
-	signoff run signoff/mctf.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+# The layout and checks that sign-off takes; tests/cases/signoff_status replaces them
+SIGNOFF_INPUTS = $(BUILD)/9_final.gds views
+SIGNOFF_CHECKS = check-floorplan check-vt-share-final check-sram-power check-clock-tree scan-shift reset-xsim
 
-signoff-checks: $(BUILD)/9_final.gds
-	@rm -f $(BUILD)/checks_results.txt
-	@for check in check-floorplan check-vt-share-final check-sram-power check-clock-tree scan-shift reset-xsim; do \
+# Only the verdict SIGNOFF PASS passes, whatever the command's exit status
+signoff-run: $(SIGNOFF_INPUTS)
+	signoff run signoff/mctf.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+	@awk '/^SIGNOFF / { verdicts++; if ($$2 != "PASS") failed++ } END { exit !(verdicts > 0 && !failed) }' $(BUILD)/signoff.log \
+	  || { echo "signoff-run: the verdict in $(BUILD)/signoff.log is not SIGNOFF PASS"; exit 1; }
+
+signoff-checks: $(SIGNOFF_INPUTS)
+	@mkdir -p $(BUILD)
+	@: > $(BUILD)/checks_results.txt
+	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "pass $$check"; else echo "fail $$check"; fi >> $(BUILD)/checks_results.txt; \
 	done
 	@cat $(BUILD)/checks_results.txt
 	@! grep -q '^fail' $(BUILD)/checks_results.txt
 
 signoff:
-	$(MAKE) --no-print-directory THREADS=8 gds views
-	$(MAKE) --no-print-directory signoff-run; $(MAKE) --no-print-directory signoff-checks
+	$(if $(SIGNOFF_INPUTS),$(MAKE) --no-print-directory THREADS=8 $(SIGNOFF_INPUTS))
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 # SLVT share of the final layout, fill aside
 check-vt-share-final: $(BUILD)/9_final.gds

@@ -24,12 +24,13 @@ ci-floorplan: $(BUILD)/5_place.odb $(BUILD)/3_pdn.odb
 	bash tests/cases/floorplan/run.sh $(BUILD)
 	$(MAKE) --no-print-directory check-vt-share
 
-# Reset X simulation of the synthesized netlist, the SRAM power check's failing cases and the ECO
-# router's stop handling against a stand-in router
+# Reset X simulation of the synthesized netlist, the SRAM power check's failing cases, the ECO
+# router's stop handling against a stand-in router and make signoff's exit status against a stand-in command
 ci-checks: $(BUILD)/1_synth.v
 	$(MAKE) --no-print-directory reset-xsim
 	$(MAKE) --no-print-directory test-sram-power
 	bash tests/cases/eco_route/run.sh build/tests/eco_route
+	bash tests/cases/signoff_status/run.sh build/tests/signoff_status
 
 # Proofs of the surviving mutants, and their failing case
 ci-formal:

@@ -80,9 +80,14 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 # Asynchronous resets
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-# rst_n and presetn only reach two-flop reset synchronizers, so their arrival is bounded to one clk period instead of timed to a clock edge.
+# Each reset clears its two-flop synchronizer directly, and the synchronizer's output is ANDed into s_axis_tready,
+# m_axis_tvalid and mv_valid (rst_n) and apb_pready (presetn), so these outputs fall with the reset port between
+# clock edges and no port accepts a transfer in reset. Every path from the two ports, to the synchronizers and to
+# those four outputs, is bounded to one clk period from the port, because the SoC drives each reset from a
+# register on its clock where a neighbour stays out of reset.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The synchronizers absorb any arrival, so the reset inputs have no hold requirement.
+# The first flop of each synchronizer takes the release and the second resolves it, so the synchronizers need no
+# hold or removal check. Hold on the four outputs is left to the SoC, which launches the reset.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk

@@ -258,6 +258,84 @@ set height [expr {double([$master getHeight]) / $lef_dbu}]
 verdict [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
   [format "LEF size %.3f x %.3f um, die of the layout %.3f x %.3f um" $width $height $die_width $die_height]
 
+# The keep-out is open in the abstract on M1 to M7 and the cuts between them, and the rest of the die obstructed
+# on those metal layers as on the others
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "check_views: [llength $blockages] placement blockages in the layout, the keep-out alone expected"
+}
+set keepout [[lindex $blockages 0] getBBox]
+set keepout_box [lmap {value origin} [list [$keepout xMin] [$die xMin] [$keepout yMin] [$die yMin] \
+  [$keepout xMax] [$die xMin] [$keepout yMax] [$die yMin]] {expr {double($value - $origin) / $layout_dbu}}]
+set tech [[ord::get_db] getTech]
+set open_layers $keepout_layers
+foreach name $keepout_layers {
+  set cut [[$tech findLayer $name] getUpperLayer]
+  if {$cut ne "NULL" && [$cut getUpperLayer] ne "NULL" && [[$cut getUpperLayer] getName] in $keepout_layers} {
+    lappend open_layers [$cut getName]
+  }
+}
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] \
+    [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $lef_dbu}}]
+}
+# The tool obstructs each layer over the extent of its shapes, so every metal layer is held to the extent of all
+set extent {}
+foreach name $keepout_layers {
+  if {![dict exists $obstructions $name]} continue
+  foreach rect [dict get $obstructions $name] {
+    if {$extent eq ""} {
+      set extent $rect
+    }
+    lassign $extent x0 y0 x1 y1
+    set extent [list [expr {min($x0, [lindex $rect 0])}] [expr {min($y0, [lindex $rect 1])}] \
+      [expr {max($x1, [lindex $rect 2])}] [expr {max($y1, [lindex $rect 3])}]]
+  }
+}
+if {$extent eq ""} {
+  error "check_views: $lef has no obstruction on [join $keepout_layers {, }]"
+}
+lassign $extent extent_x0 extent_y0 extent_x1 extent_y1
+set blocked {}
+set uncovered {}
+foreach name $open_layers {
+  set rects [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+  set xs [list $extent_x0 $extent_x1 {*}[lmap index {0 2} {lindex $keepout_box $index}]]
+  set ys [list $extent_y0 $extent_y1 {*}[lmap index {1 3} {lindex $keepout_box $index}]]
+  foreach rect $rects {
+    lappend xs [lindex $rect 0] [lindex $rect 2]
+    lappend ys [lindex $rect 1] [lindex $rect 3]
+  }
+  set xs [lsort -real -unique [lmap x $xs {expr {min(max($x, $extent_x0), $extent_x1)}}]]
+  set ys [lsort -real -unique [lmap y $ys {expr {min(max($y, $extent_y0), $extent_y1)}}]]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2}]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2}]
+      lassign $keepout_box kx0 ky0 kx1 ky1
+      set inside [expr {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1}]
+      set covered 0
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {$inside && $covered} {
+        dict set blocked $name 1
+      } elseif {!$inside && !$covered && $name in $keepout_layers} {
+        dict set uncovered $name 1
+      }
+    }
+  }
+}
+verdict [expr {![dict size $blocked]}] [format "LEF keep-out %.3f %.3f %.3f %.3f open on %s%s" {*}$keepout_box \
+  [join $open_layers {, }] [expr {[dict size $blocked] ? ", obstructed on [join [dict keys $blocked] {, }]" : ""}]]
+verdict [expr {![dict size $uncovered]}] [format "LEF obstructs %.3f %.3f %.3f %.3f outside the keep-out on %s%s" \
+  {*}$extent [join $keepout_layers {, }] [expr {[dict size $uncovered] ? ", open on [join [dict keys $uncovered] {, }]" : ""}]]
+
 set layout_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

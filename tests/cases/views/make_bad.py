@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of the hand-off views with the LEF 1.08 um taller, s_axis_tvalid moved to the east edge, the SS
+"""Copy of the hand-off views with the LEF 1.08 um taller, s_axis_tvalid moved to the east edge, M4 obstructed
+over the whole die as the tool writes it, the first M6 obstruction removed, the SS
 clock-to-output arc of m_axis_tdata[5] 50 ps slower and the FF early clock-to-output arc of m_axis_tdata[9]
 50 ps faster."""
 
@@ -33,8 +34,25 @@ if not pin or float(pin.group(2)) != 0.0:
 depth = float(pin.group(4)) - float(pin.group(2))
 moved = f'{pin.group(1)}{width - depth:g} {pin.group(3)} {width:g} {pin.group(5)}{pin.group(6)}'
 lef = lef[:pin.start()] + moved + lef[pin.end():]
+
+obstruction = re.search(r'\n\s*OBS\n(.*?)\n\s*END\n', lef, re.S)
+if not obstruction:
+    fail('no OBS in the LEF')
+body = obstruction.group(1)
+m4 = re.search(r'(LAYER M4 ;\n)(\s*)((?:\s*RECT [^;]*;\n)+)', body)
+m6 = re.search(r'LAYER M6 ;\n\s*RECT [^;]*;\n', body)
+if not m4 or not m6:
+    fail('no M4 or M6 obstruction in the LEF')
+rects = [[float(value) for value in rect.split()] for rect in re.findall(r'RECT ([^;]*);', m4.group(3))]
+extent = ' '.join(f'{value:g}' for value in (min(r[0] for r in rects), min(r[1] for r in rects),
+                                              max(r[2] for r in rects), max(r[3] for r in rects)))
+body = body.replace(m4.group(0), f'{m4.group(1)}{m4.group(2)}RECT {extent} ;\n{m4.group(2)}{m4.group(3)}', 1)
+body = body.replace(m6.group(0), 'LAYER M6 ;\n', 1)
+lef = lef[:obstruction.start(1)] + body + lef[obstruction.end(1):]
+
 (target / 'mctf.lef').write_text(lef)
-print(f'LEF: height {height:g} -> {height + 1.08:g} um, s_axis_tvalid moved to x = {width - depth:g} to {width:g} um')
+print(f'LEF: height {height:g} -> {height + 1.08:g} um, s_axis_tvalid moved to x = {width - depth:g} to {width:g} um, '
+      'M4 obstructed over the die, first M6 obstruction removed')
 
 # Liberty
 def shift_arc(name, port, delta):

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# check_views must reject a LEF of the wrong size, a pin on the wrong edge, a slower late clock-to-output arc
-# and a faster early one
+# check_views must reject a LEF of the wrong size, a pin on the wrong edge, an obstructed keep-out, a gap in the
+# obstruction outside it, a slower late clock-to-output arc and a faster early one
 set -euo pipefail
 build=${1:?usage: run.sh BUILD [WORK]}
 work=${2:-$build/tests/views}
@@ -23,6 +23,8 @@ failed=0
 for pattern in \
   '^FAIL LEF size ' \
   '^FAIL LEF pins on their edge and layer, misplaced 1: s_axis_tvalid' \
+  '^FAIL LEF keep-out .* obstructed on M4$' \
+  '^FAIL LEF obstructs .* outside the keep-out .*, open on M6$' \
   '^FAIL ss m_axis_tdata setup: .* at m_axis_tdata\[5\]$' \
   '^FAIL ff m_axis_tdata hold: .* at m_axis_tdata\[9\]$'; do
   if grep -q "$pattern" "$work/check.log"; then
