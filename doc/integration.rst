@@ -836,8 +836,8 @@ Open items
 ----------
 
 eco-2 closed the two clock items on which the eco-1 sign-off run failed, the port skew of clk (66.8 ps against
-47.05 ps at SS) and the clock slew at TT (65.0 ps against 60 ps). The views check is the one row that
-``signoff/pending`` still holds. It is a project check, which the sign-off command does not judge.
+47.05 ps at SS) and the clock slew at TT (65.0 ps against 60 ps). ``signoff/pending`` still holds two rows, the
+views check and the cell count. Both are the project's own items, which the sign-off command does not judge.
 
 .. list-table::
    :header-rows: 1

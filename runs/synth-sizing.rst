@@ -37,4 +37,5 @@ The outline was sized from this synthesis (``make size-core``), so the core is 2
 planned 190 x 158 um, still at 1.2:1 and 54% utilization.
 
 Not done: a leaner noise estimator (seven columns a cycle would roughly halve its 4,500 cells) and area-oriented
-mapping were not tried, since the count is far from the plan either way. The miss stands in the README.
+mapping were not tried, since the count is far from the plan either way. The miss against the requirements'
+figure of about 50,000 placed cells stands in the README's table of targets and in ``signoff/pending``.

@@ -47,7 +47,7 @@ power and clocks.
 | routability | no overflow, no DRC | route-4 stopped after pass 16 with 2 markers beside the keep-out; the ECO stage routed clean (eco-1 in 28 passes, eco-2 in one); routing, the kit's DRC deck and LVS pass | route-4, eco-1, eco-2; release run |
 | electrical | Liberty and SDC limits | met (13 of 13 items) | eco-2, `--only electrical` |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
-| cell count | about 100,000 synthesized cells (`doc/plan.rst`) | 97,420 after synthesis | synth, `476ed09` |
+| cell count | about 50,000 placed standard cells | missed: 108,272 placed cells (taps, fill and decaps aside) and 97,420 after synthesis. Each SAD engine maps to about 10,000 of the kit's small cells, not the 4,250 first estimated, so the plan was resized to about 100,000 | release run (eco-2, SLVT-share check), synth `476ed09` |
 | outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-5 |
 | keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-5 |
 | register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-5 |
@@ -86,6 +86,8 @@ Open:
   groups. The check drives the model's lumped clock pin through the constraints' BUFx2, whose delay there differs by
   about 9 ps at SS from its delay into the distributed clock net of the layout, which a Liberty pin cannot carry.
   It is listed in `signoff/pending`.
+- the cell count misses the requirements' figure of about 50,000 placed cells by about a factor of two. It is listed
+  in `signoff/pending`.
 - the m_axis_tuser reset stays a candidate RTL change; it was not taken, since the payload outputs are specified as
   unknown until their first transfer.
 
