@@ -421,10 +421,15 @@ early. The table counts the flip-flops that a port's inputs reach or that drive 
 Resets
 ------
 
-Each domain has its own active-low reset, rst_n for clk and presetn for pclk. A reset asserts asynchronously and is
-released through a two-flop synchronizer, so the SoC may release it at any time. The SoC must keep each reset
-asserted for at least 8 cycles of its clock with that clock running, because every flip-flop behind the
-synchronizers has a synchronous reset or none. Either reset can be applied alone.
+Each domain has its own active-low reset, rst_n for clk and presetn for pclk. A reset is released through a
+two-flop synchronizer, so the SoC may release it at any time. The SoC must keep each reset asserted for at least 8
+cycles of its clock with that clock running, because every flip-flop behind the synchronizers has a synchronous
+reset or none. Either reset can be applied alone.
+
+The outputs s_axis_tready, m_axis_tvalid and mv_valid fall as soon as rst_n falls, and apb_pready as soon as
+presetn falls, without waiting for a clock edge. Each is gated by the output of its reset synchronizer, which the
+reset forces low directly. Where a connected block stays out of reset, the SoC must therefore assert rst_n from a
+register on clk and presetn from one on pclk, as the constraints time them.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +446,8 @@ synchronizers has a synchronous reset or none. Either reset can be applied alone
        row-start center beat, and STATUS.input_error reads 0. A commit that the core has not yet copied is copied
        at once.
    * - presetn alone
-     - apb_pready is low. The commit request and the status synchronizers are cleared, and the shadow registers
-       keep their values. The core runs on.
+     - apb_pready is low. The commit request is cleared, and the shadow registers keep their values. The core
+       runs on.
      - apb_pready rises with the third rising edge of pclk, so an access that waited through the reset completes
        on the fourth. A commit in flight has been taken completely or not at all, and STATUS shows it pending until
        the acknowledge has fallen.

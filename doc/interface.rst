@@ -72,7 +72,9 @@ A block is sent as its center unit followed by the units with TDEST 1, 2 and so 
 each window unit once, with strip +2. The first block of a row is marked by TUSER[0] = 1 on the first beat of its
 center unit, and sends each window unit five times in a row, with strips -2, -1, 0, +1 and +2, each ending with its
 own TLAST. A block is therefore 232 beats, or 1,064 at a row start. TLAST is 1 on exactly the last beat of each unit.
-TUSER is read only on the first beat of a center unit.
+TUSER is read only on the first beat of a center unit, and on every center beat while the port drops beats after an
+input error or a core reset. Any center beat with TUSER[0] = 1 then ends the drop. If that beat is not the first of
+its unit, the unit's TLAST arrives early and counts as a further input error.
 
 A block is complete when the last beat of its last unit is accepted. Only complete blocks are filtered, in the order
 they arrived.
@@ -97,7 +99,12 @@ An input error sets the sticky bit STATUS.input_error. The offending beat is acc
 block that it belongs to: its staging slot and every strip it wrote are released. The complete blocks accepted
 before it are still filtered and output, and the last of them is the last block of its row. The port then accepts
 and drops every beat until a center beat with TUSER[0] = 1, which starts a row normally. An extra beat at the end of
-a unit shows as TLAST = 0 on the unit's last beat, and a missing beat as TLAST = 1 one beat early.
+a unit shows as TLAST = 0 on the unit's last beat, and a missing beat as TLAST = 1 one beat early. Beats that the
+port drops are never input errors.
+
+The port judges a beat when it reaches the holding register. An error in the second of the two beats that the port
+holds ahead of a full slot therefore sets STATUS.input_error only when that slot is freed, which under an output
+stall can take thousands of cycles.
 
 Pixel output
 ------------
@@ -107,7 +114,9 @@ Each block gives 24 beats in the format of the center unit: 16 luma rows, then 4
 Blocks come out in input order. TDATA, TUSER and TLAST hold while TVALID is high and TREADY low.
 
 The search sets the rate. Within a row, while s_axis is offered a beat every cycle and both outputs are always
-ready, each block starts on m_axis at most 820 cycles after the one before it. The workload run measures about 809.
+ready, each block starts on m_axis at most 820 cycles after the one before it with one filter lane, and at most 890
+with two or four, where the filter's window reads depend on the vectors. The mean is about 809 cycles for every lane
+count, which the workload run confirms with one lane.
 
 Motion output
 -------------
@@ -155,6 +164,9 @@ CENTER_WEIGHT, INDEX_SCALE, NOISE_FLOOR and TABLE are shadow registers. The weig
 which change only by a commit. Neither copy has a reset, so software writes every shadow register and commits before
 the first block. Reads return the shadow values.
 
+STATUS bits 1 and 2 follow the core within 3 clk and 3 pclk cycles of rst_n falling or rising, or of the clk edge on
+which the input port judges an offending beat.
+
 An access completes with PSLVERR = 1 and has no other effect in these cases:
 
 - a write to a shadow register while a commit is pending,
@@ -173,12 +185,12 @@ every shadow value into the active registers in one cycle and then acknowledges.
 filter stage is idle, and otherwise at the start of the next block's filter stage, before its weight step. The
 acknowledge crosses back, the APB side then drops its request, and the core drops the acknowledge when it sees the
 request low. A commit is pending from the write until the synchronized acknowledge has fallen, and a new commit can
-start only after that. Because shadow writes are refused while a commit is pending, the values that the core copies
-are stable.
+start only after that. A commit on an idle core reads done within 10 pclk cycles of its COMMIT write. Because shadow
+writes are refused while a commit is pending, the values that the core copies are stable.
 
 A commit never splits a block. Every block whose filter started before the copy uses the old values, and every
-later block uses the new ones. APB never waits for the core, so a commit under long output backpressure simply stays
-pending, and shadow writes meanwhile fail at once with PSLVERR.
+later block uses the new ones. APB never waits for the core. A block that waits for an output slot has not started
+its filter, so a commit made under output backpressure is copied at once.
 
 A core reset does not cancel a commit. It clears neither the request nor STATUS.pending, and shadow writes stay
 refused until the handshake has ended. A commit that the core has not copied when rst_n is asserted is taken at one
@@ -223,7 +235,10 @@ Resets
 
 Each domain can be reset alone. While a reset is asserted, and until its synchronizer releases it, no port of that
 domain accepts a transfer: s_axis_tready, m_axis_tvalid and mv_valid are low during a core reset, and apb_pready is
-low during an APB reset. The SoC runs each clock for at least 8 of its cycles while its reset is asserted.
+low during an APB reset. These outputs follow rst_n and presetn without waiting for a clock edge, because each is
+gated by the output of its reset synchronizer, which the reset forces low directly. Where a connected block stays
+out of reset, the SoC asserts rst_n from a register on clk and presetn from one on pclk, as the constraints time
+them. The SoC runs each clock for at least 8 of its cycles while its reset is asserted.
 
 Every control output (s_axis_tready, m_axis_tvalid, m_axis_tlast, mv_valid, apb_pready and apb_pslverr) is 0 or 1
 from the first clock edge of its reset on. The payload (m_axis_tdata, m_axis_tuser, mv_data and apb_prdata) is
@@ -236,16 +251,13 @@ input port restarts in the state that it takes after an input error, so it drops
 and STATUS.input_error reads 0. The active registers keep their values, and a pending commit is not dropped (see
 Commit). STATUS shows it pending until its handshake has ended, which can happen during the reset or after it.
 
-An APB reset alone clears the commit request and the status synchronizers but not the shadow registers. The core
-runs on. A commit in flight is therefore taken completely or not at all, and an acknowledge in flight falls when the
-core sees the request low. STATUS shows the commit pending until that has happened.
+An APB reset alone clears the commit request but not the shadow registers. The core runs on. A commit in flight is
+therefore taken completely or not at all, and an acknowledge in flight falls when the core sees the request low.
+STATUS shows the commit pending until that has happened.
 
-After presetn is released, apb_pready rises with the third rising edge of pclk, so an access that waited through
-the reset completes on the fourth.
-
-The first transfer after either reset ends is handled normally: an s_axis beat offered in the first cycle after a
-core reset is taken as a beat of the resynchronizing port, and an APB access in the first cycle after an APB reset
-waits for PREADY and then completes.
+After rst_n is released, s_axis_tready rises with the second rising edge of clk, so a beat offered then is taken on
+the third. After presetn is released, apb_pready rises with the third rising edge of pclk, so an access that waited
+through the reset completes on the fourth.
 
 Test ports
 ----------

@@ -28,7 +28,8 @@ fill          n+2      center block into staging, one strip into each        232
                        window
 search        n+1      register-file load, noise estimate, four searches     32 load + about 790 search
                        in parallel
-filter        n        commit point, weights and reciprocal, filter lanes    about 60 + 384 / lanes
+filter        n        commit point, weights and reciprocal, filter lanes    about 444 with one lane, 261 to 341
+                                                                             with two, 205 to 285 with four
 ============  =======  ====================================================  =================================
 
 The stages advance independently, each on its own start condition, and never at one shared block boundary. The
@@ -41,8 +42,17 @@ The search sets the rate. The coarse search visits 17 x 9 = 153 candidates (dx f
 candidates a cycle on one subsampled row, which gives 9 dy x 8 rows x 9 cycles = 648 cycles. The refinement visits
 the 3x3 full-resolution candidates around the coarse winner. Each of the 18 window rows that they touch is read
 once and serves up to three vertical offsets, two cycles each, so the refinement takes 3 x 16 x 2 = 96 cycles.
-With the register-file load and the pipeline this is about 820 cycles, and it holds for every filter-lane count
-from 1 to 4.
+With the register-file load and the pipeline this is about 820 cycles.
+
+Within a row, with the input and both outputs never stalling, the searches end every 809 cycles and each filter
+starts when its search ends. Two blocks therefore leave 809 cycles apart plus the difference of their filter times.
+With one lane the lanes set the filter time, and blocks leave 808 to 810 cycles apart. With two or four lanes the
+window reads set it instead. The filter works in units of 8 pixels, and each unit reads one or two words per
+neighbor, depending on the low bits of the vector. The four chroma neighbors are read one after another from one
+macro. A filter stage then takes 261 to 341 cycles from its start to its end with two lanes and 205 to 285 with
+four, so blocks can leave up to about 890 cycles apart. For example, in a row where block n has vx = 0 and block
+n+1 has vx = 7, block n+1 starts on m_axis 889 cycles after block n. The mean stays about 809 cycles for every lane
+count, well inside the 1,024.
 
 At the start of a row the windows are reloaded whole. The five new strips of a window need five of its seven slots,
 and those are free only once the filter of the last block of the old row has ended, so a row start drains the
