@@ -236,7 +236,7 @@ and 8 ps for hold, and delays carry 5% early and late derates, 10% on the SRAMs.
    * - rst_n, presetn
      - in
      - none
-     - 941 to the reset synchronizers
+     - 941 to the reset synchronizers and to the four outputs that they gate
      - no hold check
    * - every port in the shift mode
      - both

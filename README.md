@@ -49,7 +49,7 @@ power and clocks.
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
 | cell count | about 50,000 placed standard cells | missed: 108,272 placed cells (taps, fill and decaps aside) and 97,420 after synthesis. Each SAD engine maps to about 10,000 of the kit's small cells, not the 4,250 first estimated, so the plan was resized to about 100,000 | release run (eco-2, SLVT-share check), synth `476ed09` |
 | outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-5 |
-| keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-5 |
+| keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed at 40% / 55% of the core and blocked as specified; rows stop 0.432 um short of its sides | floorplan check on place-5 |
 | register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-5 |
 | pin edges | input west, outputs east, APB south | as specified | floorplan check on place-5 |
 | scan | full scan, 8 chains on clk, 1 on pclk | eight clk chains of 1,679 or 1,680 flops and 436 on pclk, stitched by clock gate; every chain of the final netlist shifts with its traced length and polarity (`make scan-shift`) | release run |
