@@ -104,7 +104,8 @@ repository.
 The test command is `bash .ci/run`. It runs `make ci`, which runs the model test, the sign-off command on lock,
 design, bench, coverage and mutants, the mutant proofs and their failing case, the flow through detailed placement
 with the floorplan check, the floorplan and SLVT checks with their failing cases, the sign-off command's early check
-on the placed database, the four-state reset simulation and the SRAM power check's failing cases.
+on the placed database, the four-state reset simulation, the SRAM power check's failing cases, and the ECO router's
+stop handling and the exit status of `make signoff`, each against a stand-in command.
 
 | command | what it does |
 |---|---|
@@ -112,7 +113,7 @@ on the placed database, the four-state reset simulation and the SRAM power check
 | `make integration-figures` | clock latency, port-register latency and leakage of the final layout for the integration notes |
 | `make route`, `make eco`, `make final`, `make gds`, `make views` | detailed routing, the ECO stage, final database and timing, GDS, hand-off views |
 | `make final ECO=0` | the final stage straight from the routed database |
-| `make check-views`, `make test-views` | the views against the die, the pin settings and flat timing, and its failing case |
+| `make check-views`, `make test-views` | the views against the die, the keep-out, the pin settings and flat timing, and its failing case |
 | `make formal-mutants`, `make test-formal-mutants` | the proofs of the surviving mutants, and their failing case |
 | `make layout-picture` | `runs/mctf_route.png` from the final DEF |
 | `make cts`, `make groute` | clock tree with setup and hold repair, then global routing |
