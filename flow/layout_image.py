@@ -4,6 +4,8 @@ import pya
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
+# Only the LEF files given, since the DEF's folder also holds abstracts of the block itself
+options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
