@@ -3,7 +3,8 @@ Rebuild from an empty build folder
 
 Release 1.0 signed off eco-2, but its release run reused the build folder in which eco-2 had been made, so the flow
 rebuilt nothing. This page records what happened when the layout was rebuilt from an empty build folder, what we
-found behind it, the changes of commits ``d970dc5`` and ``cca19b3``, and a rebuild of ``cca19b3`` that did not finish.
+found behind it, the changes of commits ``d970dc5`` and ``cca19b3``, a rebuild of ``cca19b3`` that did not finish,
+and the rebuild of ``900737d`` that gave SIGNOFF PASS and became release 1.0.1.
 
 The rebuild of release 1.0
 --------------------------
@@ -196,7 +197,7 @@ The router's markers by pass, against route-4:
 =========  ======  =====  =====  ====  ===  ===  ===  ===  ===  ===  ===  =====
 pass       0       1      2      3     4    5    6    7    8    9    11   16
 =========  ======  =====  =====  ====  ===  ===  ===  ===  ===  ===  ===  =====
-route-4    25,654  4,320                    87                4                2
+route-4    25,654  4,320               87                  4              2
 route-6    25,522  4,515  3,045  260   95   65   65   9    9    8    7    7
 =========  ======  =====  =====  ====  ===  ===  ===  ===  ===  ===  ===  =====
 
@@ -230,3 +231,29 @@ GDS and views, which this rebuild did not reach, and the sign-off run with the p
 in release 1.0's run. The stop of the ECO router
 costs 53 minutes on its own. Shortening the ECO router's work is the next step, since the ECO's own repair takes only
 five minutes.
+
+Third rebuild, of ``900737d``
+-----------------------------
+
+``make signoff`` in a clean clone of ``900737d`` with an empty build folder ran from 02:05 to 04:39 UTC on
+2026-12-22, on a machine of the same kind, and ended in SIGNOFF PASS with every project check passing. Its stage
+times and figures are in ``release.rst`` (Release 1.0.1). Three things differ from the second rebuild.
+
+The route repeated route-4. route-7 gave route-4's markers at every pass that route-4's record holds (25,654,
+4,320, 87, 4 and 2 after passes 0, 1, 4, 8 and 16) and its routed slack (+13.38 ps at SS, +0.90 ps at FF), so the ECO
+stage made eco-2's repair (8 leaf upsizes, 2 registers moved, 15 cells added, 5 resized, 24 nets). The two markers
+left after pass 16 were the usual pair at the keep-out, ``_006606_``'s M2 line end at its west edge (x 83.255 to
+83.268, y 110.232) and an M3 spacing between ``_041101_`` and VDD just off its south-west corner.
+
+The ECO router stopped at no pin. It took 28 passes in one attempt (483, 187 and 186 markers after the first three,
+then one until pass 27) and 30 minutes at 12 threads. eco-2's record has no marker after the first pass, from a log
+that lost its first part (``closure.rst``), so whether eco-2 also worked through such passes is not known.
+
+The whole run took 2 h 34 min against the seven hours estimated above. Detailed routing took 76 minutes against 195
+for route-6, with the same thread count and pinned stage scripts, and global placement 6 against 14. So the
+difference lies in the machine rather than in the flow. Runs on this kind of machine can therefore take from about
+2.5 to 7 hours.
+
+None of this settles the earlier questions: why route-6 and the rebuild of ``f3eddb6`` left route-4's path, and why
+the ECO router lost the access point of ``u_filter.feed[283]$_DFFE_PP_/SE`` on their databases. The reroute of
+``flow/eco_route.sh`` is still exercised only by its CI cases.

@@ -39,6 +39,11 @@ cts-6      clock tree          97,420  +6.7      0         +6.4   not run   none
 groute-6   global route        97,420  -14.5     -50.9     +5.0   0         none  24,298      rebuild.rst (cca19b3)
 route-6    detailed route      97,420  +9.2      0         +4.3   0         7     24,297      rebuild.rst (cca19b3)
 eco-3      ECO (stopped)       97,420  not run   not run   none   none      200   none        rebuild.rst (cca19b3)
+place-7    detailed placement  97,420  -13.3     -220.9    none   not run   none  23,322      release.rst (1.0.1)
+cts-7      clock tree          97,420  +6.7      0         +6.4   not run   none  24,290      release.rst (1.0.1)
+groute-7   global route        97,420  -14.5     -50.9     +5.0   0         none  24,298      release.rst (1.0.1)
+route-7    detailed route      97,420  +13.4     0         +0.9   0         2     24,297      release.rst (1.0.1)
+eco-4      ECO and sign-off    97,420  +13.9     0         +0.7   none      0     24,299      release.rst (1.0.1)
 =========  ==================  ======  ========  ========  =====  ========  ====  ==========  ============================
 
 \* ``flow/global_route.tcl`` reads the SDC without ``::clock_tree_built``, so groute-1 was timed with ideal clocks and
@@ -48,6 +53,8 @@ The rebuild row is ``make signoff`` of ``f3eddb6`` from an empty build folder, w
 its slack is that of its routed database as the ECO stage read it. route-5 routed the grown keep-out obstruction of
 ``d970dc5`` and was cut off in pass 13. place-6 to eco-3 are ``make signoff`` of ``cca19b3`` from an empty build
 folder, stopped in the ECO stage's second router attempt; eco-3's DRC figure is its first attempt's after pass 1.
+place-7 to eco-4 are ``make signoff`` of ``900737d`` from an empty build folder, the release run of release 1.0.1,
+which ended in SIGNOFF PASS.
 
 Cells are the synthesized count; area is the placed design area from the placer (cells and macros). place-2 was made by ``make place THREADS=8`` in 21 minutes, of which global placement took about 17.
 

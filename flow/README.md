@@ -151,8 +151,9 @@ other large job can run beside it on this machine.
 
 The router is not shown to repeat itself on this design, so the flow treats a routed database as one of many that
 the route stage can give. The ECO stage takes whatever markers, slack and slew it finds, and nothing downstream
-depends on one particular route. Three routes of the same netlist and floorplan at 12 threads ended pass 0 with
-25,654 markers (route-4 and a rebuild of it) and 25,522 (route-6, a rebuild of commit `cca19b3`), and differed from pass 1 on. route-4's
+depends on one particular route. Four routes of the same netlist and floorplan at 12 threads ended pass 0 with
+25,654 markers (route-4, route-7 of release 1.0.1 and a rebuild of route-4) and 25,522 (route-6, a rebuild of commit
+`cca19b3`). route-7 then gave route-4's markers at every recorded pass, while the other two differed from pass 1 on. route-4's
 global-route database was made at 12 threads and the other two at 8, and the clock tree stage mirrors one hold
 buffer differently at those two counts, so the layout stages now run at a pinned count (`LAYOUT_THREADS`). The
 rebuild and route-6 started from global routes made by the same scripts at 8 threads, with equal figures, but on
@@ -187,7 +188,9 @@ stand-in router in CI. Why the router's pin access misses a pin whose net kept i
 the router; the remedy is the one that the sign-off command's notes on ASAP7 give for this stop.
 
 `flow/final.tcl` writes the database and DEF before extraction, then the netlist with and without physical cells,
-the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The kit has one extraction corner, which serves
+the abstract LEF, and the SPEF from OpenRCX with the kit's rules. The tool's abstract obstructs every occupied layer
+over the whole block, so the stage cuts the keep-out box out of M1 to M7 and the cuts between them, and keeps the
+tool's own file as `9_final_bloated.lef`. The kit has one extraction corner, which serves
 both timing corners. `flow/final_timing.tcl` times the SPEF at one corner per session. `flow/gds.py` streams the
 DEF through KLayout with the three standard-cell libraries and checks the via count against the database, because
 a layer map that misses the DEF's folder drops the vias with a warning only. The SRAMs have no layout and stay
