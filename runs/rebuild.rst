@@ -250,9 +250,9 @@ then one until pass 27) and 30 minutes at 12 threads. eco-2's record has no mark
 that lost its first part (``closure.rst``), so whether eco-2 also worked through such passes is not known.
 
 The whole run took 2 h 34 min against the seven hours estimated above. Detailed routing took 76 minutes against 195
-for route-6, with the same thread count and pinned stage scripts, and global placement 6 against 14. So the
-difference lies in the machine rather than in the flow. Runs on this kind of machine can therefore take from about
-2.5 to 7 hours.
+for route-6, with the same thread count and pinned stage scripts, and global placement 6 against 14, which does not
+depend on the route. That points to the machine rather than the flow, though no common benchmark was run on both. A
+clean run on this kind of machine can therefore take from about 2.5 to 7 hours.
 
 None of this settles the earlier questions: why route-6 and the rebuild of ``f3eddb6`` left route-4's path, and why
 the ECO router lost the access point of ``u_filter.feed[283]$_DFFE_PP_/SE`` on their databases. The reroute of
