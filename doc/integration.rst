@@ -7,11 +7,10 @@ the two clocks are asynchronous. The block has clock gating and full scan in nin
 SoC needs to place, connect, clock, supply and test it. What is seen at the ports and registers is specified in
 :doc:`interface`.
 
-The layout for release is eco-2, the ECO stage of the third layout pass (RTL ``476ed09``) with its clock fixes, and
-every figure of the final layout on this page comes from eco-2. Release 1.0 (commit ``a99d75e``) is signed off: its
-release run, a whole sign-off run of eco-2 from a clean checkout, ended in SIGNOFF PASS with every project check
-passing (run record Release 1.0). The figures below were taken from the earlier partial runs on eco-2 (eco-2 checks,
-slack, clocks, power, IR drop and electrical), which the release run repeated with the same results.
+The layout for release is eco-4 of release 1.0.1 (commit ``900737d``, RTL ``476ed09``). It was made and signed off
+by one ``make signoff`` from an empty build folder, which ended in SIGNOFF PASS with every project check passing (run
+record Release 1.0.1), and every figure of the final layout on this page comes from that build. Where they were
+compared, its figures are the same as those of eco-2, the layout of release 1.0.
 
 Runs
 ----
@@ -36,36 +35,35 @@ Runs
    * - reset simulation
      - ``476ed09``
      - four-state reset simulation of the synthesized netlist (``make reset-xsim``)
-   * - route-4
+   * - release 1.0.1 run
      - ``476ed09``
-     - detailed routing of the third pass after place-5, 2 router markers left beside the keep-out
-   * - eco-1 sign-off
+     - ``make signoff`` from an empty build folder in a clean clone of commit ``900737d``. It built every stage up
+       to eco-4 final, ran the whole sign-off command in both modes (SIGNOFF PASS, 27 checks passed) and then the
+       six project checks, which all passed. The sign-off command with ``--release`` on the same build also ended in
+       SIGNOFF PASS (29 checks passed).
+   * - route-7
      - ``476ed09``
-     - whole sign-off run (``make signoff-run``) on the final database of eco-1, the earlier ECO stage on route-4
-       by ``flow/eco.tcl`` of commit ``fa45a9d``
-   * - eco-2
+     - detailed routing in the release 1.0.1 run, which left 2 router markers beside the keep-out after pass 16
+   * - eco-4
      - ``476ed09``
-     - the ECO stage on route-4 by ``flow/eco.tcl`` of commit ``e65eccc``. The leaf buffers
-       clkbuf_leaf_38_clk_regs, clkbuf_leaf_40_clk_regs, clkbuf_leaf_74_clk_regs, clkbuf_leaf_96_clk_regs and
-       clkbuf_leaf_185_clk_regs were upsized from BUFx8 to BUFx16f, because register and SRAM clock pins behind them
-       were over 75 ps at SS, and u_engine[1].word2[55] and u_engine[1].center[122] moved up their gated branch
-       onto clknet_2_0_0_u_engine[1].gclk. Repair added 4 buffers for slew and 11 for hold, and the router finished
-       in 56 min with no marker.
-   * - eco-2 final
+     - the ECO stage on route-7 in the release 1.0.1 run (``flow/eco.tcl``, router by ``flow/eco_route.sh``). The
+       leaf buffers clkbuf_leaf_38_clk_regs, clkbuf_leaf_40_clk_regs, clkbuf_leaf_74_clk_regs,
+       clkbuf_leaf_96_clk_regs and clkbuf_leaf_185_clk_regs were upsized from BUFx8 to BUFx16f, because register
+       and SRAM clock pins behind them were over 75 ps at SS, and u_engine[1].word2[55] and u_engine[1].center[122]
+       moved up their gated branch onto clknet_2_0_0_u_engine[1].gclk. Repair added 4 buffers for slew and 11 for
+       hold, 24 nets were routed again, and the router cleared every marker in 28 passes.
+   * - eco-4 final
      - ``476ed09``
-     - final database, GDS, hand-off views and final timing of eco-2 (``make final gds views``), the views by
-       ``flow/views.tcl`` of commit ``4c25b0a``
-   * - eco-2 checks
+     - final database, GDS, hand-off views and final timing of eco-4 in the release 1.0.1 run, by
+       ``flow/final.tcl`` and ``flow/views.tcl`` of commit ``900737d``
+   * - eco-4 views check
      - ``476ed09``
-     - sign-off command on the final database of eco-2 in both modes, restricted with ``--only``, once to slack
-       and clocks and once to power, ir and electrical
-   * - eco-2 views check
+     - the views of eco-4 final against flat timing of its layout (``make check-views`` on the build of the release
+       1.0.1 run)
+   * - eco-4 figures
      - ``476ed09``
-     - the views of eco-2 final against flat timing of its layout (``make check-views``)
-   * - eco-2 figures
-     - ``476ed09``
-     - clock latency, latency of the port registers and leakage of eco-2 final
-       (``make integration-figures``, ``scripts/integration_figures.tcl``, one session per corner)
+     - clock latency, latency of the port registers and leakage of eco-4 final (``make integration-figures`` on the
+       build of the release 1.0.1 run, ``scripts/integration_figures.tcl``, one session per corner)
 
 Outline and keep-out
 --------------------
@@ -103,15 +101,16 @@ whole block, the keep-out included.
      - place-5
    * - layers used by the block
      - signal wires on M2 to M7, supply grid up to M7, nothing on M8 or M9
-     - eco-2 final
+     - eco-4 final
    * - LEF obstruction
-     - M1 to M7 over (0, 0) to (232.092, 191.453)
-     - eco-2 final
+     - M1 to M7 over (0, 0) to (232.092, 191.453), except the keep-out
+     - eco-4 final
 
-Note that the LEF abstract does not show the keep-out. Its obstruction covers M1 to M7 over the whole block, so the
-SoC tools see no room for the monitor until the abstract is written with the keep-out cut out or the SoC floorplan
-overrides it there. The obstruction also ends 2.137 um below the north edge, which leaves that strip open to SoC
-routing on M1 to M7. Both are listed under Open items.
+The LEF abstract shows the keep-out. The final stage cuts the keep-out box out of the obstruction on M1 to M7, and
+the abstract has no obstruction on the vias V1 to V6, so the SoC tools see the box open for the monitor and its
+wiring. Note that the abstract obstructs the threshold-voltage layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP)
+over the whole block, the keep-out included. The metal obstruction ends 2.137 um below the north edge, which leaves
+that strip open to SoC routing on M1 to M7. This is listed under Open items.
 
 Pins
 ----
@@ -120,7 +119,7 @@ The input stream enters on the west edge, the two output streams leave on the ea
 and test ports sit on the south edge. Each signal pin is a rectangle on the die edge, 0.084 um deep and 0.024 um
 wide, and neighboring pins are 0.096 um apart. The order along an edge is the pin placer's, not bit order, so the
 exact places must be taken from the LEF (``views/mctf.lef``). Spans and positions are those of the pin centers, and
-the LEF of eco-2 final has the same pins as place-5.
+the LEF of eco-4 final gives the same counts, layers, sizes and spans as place-5.
 
 .. list-table::
    :header-rows: 1
@@ -248,12 +247,12 @@ For example, s_axis_tdata may arrive 425 ps after the mean clock arrival, which 
 488 ps to its first register, and m_axis_tdata must leave the block within 941 - 470 - 28 = 443 ps of that arrival.
 In functional use the constraints hold scan_en and test_mode at 0.
 
-In the eco-2 checks every path meets its budget at SS, TT and FF. The worst setup path of the block is a port path.
-It enters at m_axis_tready and reaches m_axis_tuser with 13.9 ps of slack at SS. The worst hold path at SS also
-starts at a port, scan_in[8], with 16.3 ps of slack. At FF the worst hold path is inside the block (0.7 ps, into
-u_engine[1].center[7]). The final timing of eco-2 reads the same figures on its own extraction, +13.91 ps of setup
-and +16.29 ps of hold slack at SS and +148.17 ps and +0.69 ps at FF. The constraint checks of the sign-off command
-(sdc, constrained) were not part of the eco-2 checks.
+In the release 1.0.1 run every path meets its budget at SS, TT and FF. The worst setup path of the block is a port
+path. It enters at m_axis_tready and reaches m_axis_tuser with 13.9 ps of slack at SS. The worst hold path at SS
+also starts at a port, scan_in[8], with 16.3 ps of slack. At FF the worst hold path is inside the block (0.7 ps,
+into u_engine[1].center[7]). The final timing of eco-4 reads the same figures on its own extraction, +13.91 ps of
+setup and +16.29 ps of hold slack at SS and +148.17 ps and +0.69 ps at FF. The constraint checks of the sign-off
+command (sdc, constrained) pass in the same run.
 
 Input port
 ~~~~~~~~~~
@@ -287,7 +286,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. They meet only in the APB unit, through two-flop synchronizers, and
 the constraints bound every crossing path to 941 ps and check no hold between the clocks. Parts of the clk tree pass
-through the kit's ICG cells (23 of them in eco-2 final), with scan_en on their test enable.
+through the kit's ICG cells (23 of them in eco-4 final), with scan_en on their test enable.
 
 The SoC tree must reach the clk and pclk pins of mctf earlier than the SoC registers on the other side of the
 ports, by the block's own insertion delay. The port budgets count from the mean arrival at the block's registers,
@@ -330,21 +329,21 @@ of each clock pin (rising edge).
      - 76.1
    * - run
      -
-     - eco-2 figures
-     - eco-2 figures
-     - eco-2 figures
-     - eco-2 checks
+     - eco-4 figures
+     - eco-4 figures
+     - eco-4 figures
+     - release 1.0.1 run
 
 The registers and SRAM pins are timed on the layout with the functional constraints, so a BUFx2_ASAP7_75t_L drives
 each clock port, and each figure lies midway between the early and late arrival. There are 13,438 registers on clk
 and 441 on pclk. The Liberty figures are the model's own insertion delay from the clock pin, the min over the early
 and the max over the late arcs, with the SRAM pins included. They leave out the driver, which the SoC's timing puts
-in front of the model. At SS that driver adds 27.4 to 30.3 ps on clk when it drives the model's lumped pin (eco-2
+in front of the model. At SS that driver adds 27.4 to 30.3 ps on clk when it drives the model's lumped pin (eco-4
 views check), and a little more on the layout, where it sees the distributed clock net.
 
 The registers at the ports sit close to the mean, as the table below shows. The block's timing of the port paths
 already includes each register's offset from the mean, so the budgets hold as long as the SoC side is balanced to
-the mean. The sign-off command limits that offset to 5% of the clk period (47.05 ps). In the eco-2 checks the
+the mean. The sign-off command limits that offset to 5% of the clk period (47.05 ps). In the release 1.0.1 run the
 largest offset on clk is 43.6 ps at SS, 33.6 ps at TT and 28.3 ps at FF, all at u_axis_out.credits[0], which is
 early. The table counts the flip-flops that a port's inputs reach or that drive its outputs.
 
@@ -361,62 +360,62 @@ early. The table counts the flip-flops that a port's inputs reach or that drive 
      - 271
      - 371.1 / 376.7 / 404.2
      - 222.6 / 227.1 / 247.1
-     - eco-2 figures
+     - eco-4 figures
    * - s_axis_tready
      - 2
      - 376.1 / 382.2 / 388.2
      - 227.3 / 229.7 / 232.1
-     - eco-2 figures
+     - eco-4 figures
    * - m_axis outputs
      - 132
      - 371.5 / 386.1 / 393.3
      - 221.9 / 231.2 / 236.4
-     - eco-2 figures
+     - eco-4 figures
    * - m_axis_tready
      - 267
      - 366.2 / 385.8 / 393.3
      - 217.3 / 231.0 / 236.5
-     - eco-2 figures
+     - eco-4 figures
    * - mv outputs
      - 39
      - 368.7 / 387.3 / 394.6
      - 219.8 / 232.0 / 236.6
-     - eco-2 figures
+     - eco-4 figures
    * - mv_ready
      - 44
      - 368.7 / 386.6 / 394.6
      - 219.8 / 231.4 / 236.6
-     - eco-2 figures
+     - eco-4 figures
    * - APB inputs
      - 432
      - 124.8 / 131.7 / 136.0
      - 71.4 / 76.1 / 79.5
-     - eco-2 figures
+     - eco-4 figures
    * - APB outputs
      - 19
      - 127.8 / 133.1 / 136.0
      - 74.3 / 77.3 / 79.5
-     - eco-2 figures
+     - eco-4 figures
    * - scan_in[7:0], functional mode
      - 8
      - 374.5 / 398.7 / 425.9
      - 223.6 / 238.3 / 250.5
-     - eco-2 figures
+     - eco-4 figures
    * - scan_out[7:0], functional mode
      - 8
      - 385.9 / 402.1 / 433.3
      - 231.0 / 240.6 / 256.3
-     - eco-2 figures
+     - eco-4 figures
    * - scan_in[8], functional mode
      - 1
      - 135.7
      - 79.2
-     - eco-2 figures
+     - eco-4 figures
    * - scan_out[8], functional mode
      - 1
      - 133.8
      - 77.4
-     - eco-2 figures
+     - eco-4 figures
 
 Resets
 ------
@@ -523,8 +522,8 @@ The feed points were generated by ``make power-sources`` from the power grid of 
 them lies on an M7 pin of place-5. Two VSS crossings fall where the VSS straps are cut at the keep-out and have no
 feed point, and two VDD points sit at y 116.811, where the cut VDD straps resume.
 
-The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. The eco-2 analysis ran at TT
-(0.7 V) with the power of the workload run, 82.6 mW with the SRAM figures of Power, so 3% is 21 mV.
+The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. The IR analysis of the release
+1.0.1 run uses TT (0.7 V) and the power of the workload run, 82.6 mW with the SRAM figures of Power, so 3% is 21 mV.
 
 .. list-table::
    :header-rows: 1
@@ -541,18 +540,18 @@ The limit of 3% applies to the sum of the block's drop and the SoC grid's drop. 
      - 0.72%
      - 15.97 mV (2.28%)
      - clkbuf_4_12__f_u_engine[0].gclk (69.444, 153.630)
-     - eco-2 checks
+     - release 1.0.1 run
    * - VSS
      - 6.42
      - 0.92%
      - 14.58 mV (2.08%)
      - u_outbuf.u_ram (221.572, 22.944)
-     - eco-2 checks
+     - release 1.0.1 run
 
 Power
 -----
 
-Power comes from the eco-2 checks at TT (0.7 V, 25 C), with the activity of the workload bench run over
+Power comes from the release 1.0.1 run at TT (0.7 V, 25 C), with the activity of the workload bench run over
 97,472.5 ns. The SRAMs' figures are estimates, since the fakeram views are typical only and charge a fixed energy
 per clock edge. On top of its view, each SRAM is charged 3 mW (256x128) or 2 mW (256x64), the figures that the
 requirements give for IR (``macro_mw`` in ``signoff/mctf.power.toml``). These 22 mW are in the total, in the SRAM row
@@ -569,35 +568,35 @@ and in the IR analysis above. The last row gives the total from the views alone.
    * - total
      - 82.59
      - 100%
-     - eco-2 checks
+     - release 1.0.1 run
    * - SRAMs, eight macros, with 3 or 2 mW added (estimate)
      - 46.16
      - 55.9%
-     - eco-2 checks
+     - release 1.0.1 run
    * - clock network
      - 13.32
      - 16.1%
-     - eco-2 checks
+     - release 1.0.1 run
    * - sequential cells
      - 13.67
      - 16.6%
-     - eco-2 checks
+     - release 1.0.1 run
    * - combinational cells
      - 9.44
      - 11.4%
-     - eco-2 checks
+     - release 1.0.1 run
    * - leakage, all of it
      - 1.27
      - 1.5%
-     - eco-2 checks
+     - release 1.0.1 run
    * - leakage of the SRAMs (estimate)
      - 1.03
      - 1.2%
-     - eco-2 checks
+     - release 1.0.1 run
    * - total without the added SRAM figures, SRAMs 24.16 mW of it
      - 60.59
      -
-     - eco-2 checks
+     - release 1.0.1 run
 
 .. list-table::
    :header-rows: 1
@@ -610,21 +609,21 @@ and in the IR analysis above. The last row gives the total from the views alone.
    * - total
      - 2.67
      - 100%
-     - eco-2 figures
+     - eco-4 figures
    * - standard cells
      - 1.64
      - 61.4%
-     - eco-2 figures
+     - eco-4 figures
    * - SRAMs, eight macros (estimate)
      - 1.03
      - 38.6%
-     - eco-2 figures
+     - eco-4 figures
 
 The figures session reads the final database in OpenROAD with the SS Liberty of the LVT and SLVT cells and the two
 fakeram views, and sums the leakage of every instance at the tool's default signal probabilities. The RVT cells of
 the layout are taps, fillers and decaps, which have no Liberty. The fakeram views give 0.129 mW a macro at any
 corner, because they have no SS data. The same session with the TT Liberty gives 1.23 mW, against the 1.27 mW of
-the eco-2 checks with the workload's activity.
+the release 1.0.1 run with the workload's activity.
 
 Scan
 ----
@@ -663,8 +662,8 @@ into eight chains of equal length, and the pclk flip-flops form chain 8.
      - place-5
 
 place-4 gave the same lengths, and its floorplan check traces the chains. The polarity follows from the length. In
-the release run the shift simulation (``make scan-shift``) shifted every chain of the final netlist of eco-2 with
-this length and polarity (3,488 shift cycles).
+the release 1.0.1 run the shift simulation (``make scan-shift``) shifted every chain of the final netlist of eco-4
+with this length and polarity (3,488 shift cycles).
 
 While the chains shift, the tester must hold the inputs below. test_mode routes rst_n and presetn around their
 synchronizers, so the tester controls the resets directly and must keep both inactive. scan_en drives the test
@@ -687,7 +686,7 @@ enable of every clock gate, so the gated branches shift too.
    * - scan_in[8:0]
      - the patterns, within 3 ns after the clock edge (see Port budgets)
 
-In the eco-2 checks the shift mode meets setup with 727.5 ps of slack at SS and hold with 0.7 ps at FF. The
+In the release 1.0.1 run the shift mode meets setup with 727.5 ps of slack at SS and hold with 0.7 ps at FF. The
 constraints have no capture mode (scan_en at 0 with test_mode at 1), so capture timing has not been checked.
 
 Views
@@ -695,8 +694,8 @@ Views
 
 ``make gds views`` runs the final stage and writes every view, after any earlier stage whose inputs have changed.
 ``make signoff`` does the same before its run. The final stage reads the database of the ECO stage unless ``ECO=0``
-is given. The views of eco-2 were made from its ECO database, and the files are in ``build/mctf``. The GDS of eco-2 final
-holds all 259,731 cells of its database.
+is given. The views of eco-4 were made from its ECO database, and the files are in ``build/mctf``. The GDS of eco-4
+final holds all 259,731 cells of its database.
 
 .. list-table::
    :header-rows: 1
@@ -751,14 +750,15 @@ delay for both sides. The views stage therefore times the model on derated copie
 net derate. The clock-to-output tables of both libraries hold the early or late delay measured at the constraints'
 10 fF output load, with the slope of the written table around it. The model is written without input drivers, but
 each clock port is characterized at the slew that the SDC's BUFx2 gives it in the final timing
-(``reports/9_final_<corner>_clock_ports.txt``). For eco-2 that is 67.6 ps early and 73.0 ps late (rising) on clk at
+(``reports/9_final_<corner>_clock_ports.txt``). For eco-4 that is 67.6 ps early and 73.0 ps late (rising) on clk at
 SS and 34.6 and 36.8 ps at FF, and 42.4 and 44.4 ps on pclk at SS and 21.0 and 21.9 ps at FF.
 
-The area in the Liberty views (23,943.285 um2 for eco-2) is not the area of the outline, which must be taken from the LEF. The
-figures that rest on estimates are the SRAM timing in every Liberty view, the SRAM power and leakage, and the IR drop.
+The area in the Liberty views (23,943.285 um2 for eco-4) is not the area of the outline, which must be taken from
+the LEF. The figures that rest on estimates are the SRAM timing in every Liberty view, the SRAM power and leakage,
+and the IR drop.
 
 ``make check-views`` compares the port slack of each Liberty model, placed alone under the functional constraints,
-with flat timing of the layout, against a tolerance of 10 ps. On eco-2 it fails three comparisons at SS, the setup
+with flat timing of the layout, against a tolerance of 10 ps. On eco-4 it fails three comparisons at SS, the setup
 of s_axis_tdata (11.50 ps) and of s_axis_tdest (10.14 ps) and the hold of s_axis_tdest (-10.02 ps), and FF stays
 within 7.31 ps. Its summary lines are below (slack in ps, difference model minus flat).
 
@@ -779,69 +779,68 @@ within 7.31 ps. Its summary lines are below (slack in ps, difference model minus
      - 21.45
      - 13.91
      - 11.50
-     - eco-2 views check
+     - eco-4 views check
    * - SS
      - input
      - hold
      - 12.00
      - 16.29
      - -10.02
-     - eco-2 views check
+     - eco-4 views check
    * - SS
      - output
      - setup
      - 85.33
      - 93.62
      - -9.32
-     - eco-2 views check
+     - eco-4 views check
    * - SS
      - output
      - hold
      - 84.35
      - 77.40
      - 8.54
-     - eco-2 views check
+     - eco-4 views check
    * - FF
      - input
      - setup
      - 153.06
      - 148.17
      - 6.79
-     - eco-2 views check
+     - eco-4 views check
    * - FF
      - input
      - hold
      - 4.38
      - 7.86
      - -7.31
-     - eco-2 views check
+     - eco-4 views check
    * - FF
      - output
      - setup
      - 246.29
      - 252.53
      - -7.18
-     - eco-2 views check
+     - eco-4 views check
    * - FF
      - output
      - hold
      - 39.46
      - 34.27
      - 5.98
-     - eco-2 views check
+     - eco-4 views check
 
 At SS the model differs from the layout by 7.0 to 11.5 ps on the clk ports and by 3.0 to 9.6 ps on the pclk
 ports. It is optimistic on input setup and output hold and pessimistic on the other two. As far as it is known, the cause is the clock driver. The check drives the model's
 lumped clock pin capacitance (10.7 fF on clk) through the SDC's BUFx2, while on the layout the same driver sees the
 distributed clock net, so the driver's delay differs by about 9 ps at SS. A scalar Liberty pin cannot express this.
-On eco-2 every slack of the model is positive, and its hold slack on the inputs is lower than that of the layout,
+On eco-4 every slack of the model is positive, and its hold slack on the inputs is lower than that of the layout,
 so the SoC's timing with the model errs on the safe side for input hold.
 
 Open items
 ----------
 
-eco-2 closed the two clock items on which the eco-1 sign-off run failed, the port skew of clk (66.8 ps against
-47.05 ps at SS) and the clock slew at TT (65.0 ps against 60 ps). ``signoff/pending`` still holds two rows, the
+Every check of the sign-off command passes on eco-4 (release 1.0.1 run). ``signoff/pending`` holds two rows, the
 views check and the cell count. Both are the project's own items, which the sign-off command does not judge.
 
 .. list-table::
@@ -854,7 +853,7 @@ views check and the cell count. Both are the project's own items, which the sign
    * - Liberty views
      - differ from flat timing by up to 11.50 ps at SS against the 10 ps tolerance in three comparisons on
        s_axis_tdata and s_axis_tdest, FF within 7.31 ps (see Views)
-     - eco-2 views check
+     - eco-4 views check
    * - cell count
      - 97,420 cells after synthesis against about 50,000 in the requirements. The plan gives about 100,000, and
        the locked limits hold synthesis to 150,000.
@@ -862,12 +861,9 @@ views check and the cell count. Both are the project's own items, which the sign
    * - payload after reset
      - m_axis_tdata, m_axis_tuser, mv_data and apb_prdata are undefined until their first transfer
      - reset simulation
-   * - keep-out in the LEF
-     - the LEF obstruction covers the keep-out on M1 to M7
-     - eco-2 final
    * - north edge of the LEF
      - the LEF obstruction ends at y 191.453, 2.137 um below the north edge
-     - eco-2 final
+     - eco-4 final
    * - capture timing
      - no mode of the constraints times capture with test_mode at 1
      - constraints

@@ -40,13 +40,13 @@ run" below) and the project scripts named in the last column, run on its build f
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 941 ps (1.0625 GHz) at SS | setup +13.9 ps at SS, hold +0.7 ps at FF, both modes | release 1.0.1 run |
-| register-file read | one cycle | +232 to +358 ps after routing, +329 to +454 ps at placement, with the one-hot selects | eco-2 final and place-4, `scripts/regfile_read_slack.tcl` |
+| register-file read | one cycle | +232 to +358 ps after routing, +329 to +435 ps at placement, with the one-hot selects | eco-4 final and place-7, `scripts/regfile_read_slack.tcl` |
 | APB clock | 5 ns, asynchronous | met | release 1.0.1 run |
 | clock tree | built, LVT, clock slew 60 ps at TT, port skew 5% | met (16 of 16 items); clk registers 366 to 488 ps at SS (mean 410), pclk 125 to 136 ps | release 1.0.1 run; `make integration-figures` on eco-4 |
 | routability | no overflow, no DRC | route-7 stopped after pass 16 with 2 markers beside the keep-out, which the ECO stage's router cleared in 28 passes; routing, the kit's DRC deck and LVS pass | route-7, eco-4; release 1.0.1 run |
 | electrical | Liberty and SDC limits | met (13 of 13 items) | release 1.0.1 run |
 | sustained throughput | at most 1,024 cycles a block | 834 cycles a block over 122 blocks | bench, test=workload, `476ed09` |
-| cell count | about 50,000 placed standard cells | missed: 108,272 placed cells (taps, fill and decaps aside) and 97,420 after synthesis. Each SAD engine maps to about 10,000 of the kit's small cells, not the 4,250 first estimated, so the plan was resized to about 100,000 | release 1.0.1 run (eco-4, SLVT-share check), synth `476ed09` |
+| cell count | about 50,000 placed standard cells | missed: 108,317 placed cells as the sign-off command counts them (259,731 instances with fill, decaps and taps) and 97,420 after synthesis. Each SAD engine maps to about 10,000 of the kit's small cells, not the 4,250 first estimated, so the plan was resized to about 100,000 | release 1.0.1 run (eco-4), synth `476ed09` |
 | outline | 1.2:1, 54% utilization, frozen die of 44,900 to 45,182 um2 at 1.194 to 1.206 | core 227.772 x 189.270 um, die 232.092 x 193.590 um (44,931 um2, 1.199), 53.24% at the floorplan | floorplan check on place-7 |
 | keep-out | 20 x 20 um at 40% / 55%, M1 to M7 | placed at 40% / 55% of the core and blocked as specified; rows stop 0.432 um short of its sides; open on M1 to M7 in the LEF abstract | floorplan check on place-7; `make check-views` on eco-4 |
 | register-file region | at most 20% of the core | 12.6% of the core, every u_regfile cell inside | floorplan check on place-7 |
